@@ -97,6 +97,38 @@ if {{[llength $missing]}} {{ error "[llength $missing] loaded nets without paras
     script += """
 # With this set, at_mean_arrival in the SDC propagates every clock and counts from the tree
 set ::clock_tree_built 1
+
+# Port budgets count from the mean clock arrival at the top's own registers,
+# as at the top's sign-off, where the tiles are macros. Flat, the tiles'
+# flops would outweigh them in that mean, so each time the SDC sources the
+# port budget procedures their register list loses the flops inside tiles.
+set ::tile_prefixes [lmap instance $tiles {string cat [get_full_name $instance] /}]
+proc in_tile {name} {
+    foreach prefix $::tile_prefixes {
+        if {[string first $prefix $name] == 0} { return 1 }
+    }
+    return 0
+}
+rename source ::source_file
+proc source {args} {
+    set result [uplevel 1 [list ::source_file {*}$args]]
+    if {[info commands ::clock_arrival::latencies] ne ""
+        && [string first in_tile [info body ::clock_arrival::latencies]] < 0} {
+        catch {rename ::clock_arrival::all_latencies ""}
+        rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+        proc ::clock_arrival::latencies {{skip {}}} {
+            set found {}
+            dict for {clock pins} [all_latencies $skip] {
+                dict for {pin corners} $pins {
+                    if {[::in_tile [get_full_name $pin]]} continue
+                    dict set found $clock $pin $corners
+                }
+            }
+            return $found
+        }
+    }
+    return $result
+}
 """
     return script
 

@@ -33,9 +33,30 @@ utl::info FLW 91 [format "Routed: setup %.1f ps, hold %.1f ps" $setup $hold]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 if {$setup < 0 || $hold < 0 || $electrical} {
     set block [ord::get_db_block]
+
+    # Pins and places of every net before the round
+    # Repair also swaps the inputs of a cell and moves sinks between nets
+    # without touching an instance, so a net is rerouted when its own list
+    # of pins, masters and places changes.
+    proc net_signature {net} {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins "[$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [$bterm getName]
+        }
+        return [lsort $pins]
+    }
+    set signatures {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        dict set signatures [$net getName] [net_signature $net]
+    }
     set before {}
     foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        dict set before [$inst getName] [[$inst getMaster] getName]
     }
 
     # Result port drivers
@@ -77,7 +98,7 @@ if {$setup < 0 || $hold < 0 || $electrical} {
     set kept {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
             && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend kept $inst
@@ -88,26 +109,27 @@ if {$setup < 0 || $hold < 0 || $electrical} {
         $inst setPlacementStatus PLACED
     }
 
-    # Nets on any changed cell lose their wires and are routed again
-    set touched {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] $net
-            }
+    # Nets whose pins changed get new guides. Every signal net then loses
+    # its wires and the router starts afresh from the guides: an incremental
+    # route of only the touched nets stopped twice with DRT-0206 on port
+    # nets at the west edge (phv_in_data[44] the second time).
+    set touched 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {!([dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net])} {
+            incr touched
         }
-    }
-    foreach {name net} $touched {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    utl::info FLW 92 "[dict size $touched] nets routed again"
+    utl::info FLW 92 "$touched nets touched by the round, every signal net routed again"
     global_route -end_incremental -congestion_report_file $reports/5_5_eco_congestion.rpt
     detailed_route -output_drc $reports/5_5_eco_drc.rpt -verbose 1
+    if {![design_is_routed]} {
+        utl::error FLW 97 "The ECO left nets unrouted"
+    }
     set violations [detailed_route_num_drvs]
     if {$violations} {
         write_db $build/5_5_eco_violations.odb
@@ -116,6 +138,21 @@ if {$setup < 0 || $hold < 0 || $electrical} {
     global_connect
     check_placement -verbose
 }
+
+# Net names
+# Repair can leave an inner net named after a port or an instance, which a
+# Verilog reader joins to the port bit and a SPEF reader takes for the
+# instance's pins, so such nets are renamed.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {([llength [$net getBTerms]] == 0 && [$block findBTerm $name] ne "NULL") || [$block findInst $name] ne "NULL"} {
+        $net rename "${name}_net"
+        incr renamed
+    }
+}
+utl::info FLW 98 "$renamed nets renamed apart from ports and instances"
 
 # The final stage extracts and reports the repaired database
 write_db $build/5_5_eco.odb

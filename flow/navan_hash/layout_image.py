@@ -9,7 +9,7 @@ import klayout.lay
 
 # Shown layers by GDS number: M2 to M7, which carry the top's signals, and
 # the outlines. The cell layers below and the M8 and M9 mesh above would
-# cover the rest.
+# cover the rest, and so would the tiles' own wiring.
 SHOWN = {20, 30, 40, 50, 60, 70, 100, 235}
 
 
@@ -30,7 +30,8 @@ def main():
         properties.visible = properties.source_layer in SHOWN and properties.source_datatype == 0
         view.set_layer_properties(iterator, properties)
         iterator.next()
-    view.max_hier()
+    # The top's own wiring, with the tiles and cells drawn as outlines
+    view.max_hier_levels = 1
     view.zoom_fit()
 
     box = view.active_cellview().cell.dbbox()

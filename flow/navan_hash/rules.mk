@@ -115,10 +115,10 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def $(HASH_TILE_GDS)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
 		--output $(TOP)/gds/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(realpath $(TOP))
 	klayout -zz -rd design_name=navan_hash -rd in_def=$(realpath $(TOP))/6_final.def -rd in_files="$(TOP_GDS_IN)" \
-		-rd seal_file="" -rd out_file=$(abspath $@).tmp -rd tech_file=$(abspath $(TOP))/gds/klayout.lyt -rd layer_map="" \
+		-rd seal_file="" -rd out_file=$(abspath $(TOP))/gds/6_final.gds -rd tech_file=$(abspath $(TOP))/gds/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py > $(TOP)/logs/6_gds.log 2>&1 || { tail -20 $(TOP)/logs/6_gds.log; exit 1; }
 	! grep -E "ERROR|WARN" $(TOP)/logs/6_gds.log
-	mv $@.tmp $@
+	mv $(TOP)/gds/6_final.gds $@
 
 # Layout picture of the routed top for the run records
 runs/navan_hash_route.png: $(TOP)/6_final.gds flow/navan_hash/layout_image.py

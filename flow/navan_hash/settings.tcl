@@ -91,6 +91,11 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}
 # Capacity kept back from the global router on M2 and M3, which moves long
 # wires up to M4 and M6 (M2 has four times their resistance)
 set route_adjustments {M2 0.5 M3 0.3}
-set eco_hold_margin 5
+
+# Flat timing of the routed top read hold from S1 into the tiles' S2 8.3 ps
+# worse than the top did on the tile views (-9.9 against -1.6 ps at FF), so
+# the ECO repairs hold with that and a few ps more.
+set eco_hold_margin 12
+
 # Both flavours, since the filler beside a cell must share its implant
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -12,7 +12,7 @@ SHELL := /bin/bash
 
 export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
-THREADS := 6
+THREADS := 8
 
 STAMP := $(PYTHON) flow/common/stamp.py
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit

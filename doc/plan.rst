@@ -424,7 +424,9 @@ Power
 -----
 
 The tile's grid has M1 and M2 rails and M5 and M6 straps, and its supply pins
-are M6 stripes. The top adds M7 straps, which drop onto the tiles' M6 stripes
+are M6 stripes. Each net's M5 straps repeat every 2.7 um and its M6 straps
+every 5.4 um. With the M5 straps at 5.4 um the rails between them dropped
+0.41% beside the large clock buffers, just over the tile's share below. The top adds M7 straps, which drop onto the tiles' M6 stripes
 and the spine's grid, and M8 and M9 straps fed from the bumps. The bumps
 form a 50 um array over the whole block with VDD and VSS in a checkerboard, so
 each rail has one bump per 5,000 um2. Each bump is modelled as a 20 um pad on M9

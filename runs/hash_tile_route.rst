@@ -139,3 +139,44 @@ Worst drop            5.75 mV         3.04 mV
 
 That comparison is not sign-off's figure, and the trial was not routed, but it
 points to about 0.22% at sign-off. The finer grid goes into the next tile run.
+
+Finer M5 grid
+-------------
+
+The tile was then built again from a clean build folder with the M5 straps
+at 2.7 um (``flow/hash_tile/pdn.tcl``) and on eight threads in place of six.
+Nothing else changed, and the chains came out as before. The whole flow took
+2 hours 10 minutes, of which detailed routing took 77 minutes and the ECO's
+route 43.
+
+===================== ========= ========= ======== ===== ==========
+Stage                 WNS (ps)  TNS (ps)  Hold     DRC   Cell area
+===================== ========= ========= ======== ===== ==========
+Clock tree            +1.7      0         +8.3     \-    3,506 um2
+Global route          +5.8      0         +4.6     \-    3,511 um2
+Detailed route        -1.7      -2        +5.5     0     3,511 um2
+ECO, final            -1.9      -2        +9.8     0     3,514 um2
+===================== ========= ========= ======== ===== ==========
+
+The flow's own extraction leaves one endpoint 1.9 ps short after the ECO, on
+``rst_n`` into ``u_config.read_group_s3[6]`` against the tile's 600 ps input
+budget. The ECO had met it by 2.1 ps with pin swaps on its estimate. Sign-off
+extracts the same layout again and reads setup at +1.1 ps, which is the
+figure that counts, so the flow's report is left as it stands. A further
+round with 10 ps of setup margin was started and stopped, since sign-off
+passed without it.
+
+``signoff run signoff/hash_tile.toml --record`` on the final tile:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed
+   PASS  ir           2 of 2 items passed
+           drop/VDD: 0.204 % (at most 0.4), 1.43 mV at clkbuf_3_3__f_clk_regs (53.244, 31.59)
+           drop/VSS: 0.22229 % (at most 0.4), 1.56 mV at clkbuf_3_3__f_clk_regs (53.244, 31.32)
+
+The peak drop halved, as the trial at global route had shown, and stands at
+the same clock buffer. The mean clock insertion that the top balances
+against is 195 ps at SS and 122 ps at FF, within 1 ps of the previous tile.
+The tile's LEF changed only in its obstructions, and its pins stand where
+they were.

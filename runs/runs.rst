@@ -18,6 +18,9 @@ hash_tile    124d4d1  clock tree      +1.7    0       +8.3   \-       \-    3,50
 hash_tile    124d4d1  global route    -2.2    -8      +3.3   0        \-    3,512 um2    hash_tile_route.rst
 hash_tile    124d4d1  detailed route  -1.2    -1      +1.4   \-       0     3,512 um2    hash_tile_route.rst
 hash_tile    124d4d1  ECO, final      +0.6    0       +9.2   \-       0     3,518 um2    hash_tile_route.rst
+hash_tile    cd80c61  global route    +5.8    0       +4.6   0        \-    3,511 um2    hash_tile_route.rst
+hash_tile    cd80c61  detailed route  -1.7    -2      +5.5   \-       0     3,511 um2    hash_tile_route.rst
+hash_tile    cd80c61  ECO, final      -1.9    -2      +9.8   \-       0     3,514 um2    hash_tile_route.rst
 navan_hash   29d2b3d  global route    -116.2  -17,543 -2.8   see rec. \-    2,530 um2    navan_hash_route.rst
 navan_hash   29d2b3d  ECO, final      -77.3   -1,199  -39.6  \-       0     2,552 um2    navan_hash_route.rst
 navan_hash   3d78ead  clock tree      0.0     0       +5.0   \-       \-    2,620 um2    navan_hash_route.rst

@@ -3,15 +3,15 @@ hash_tile,bench_latency_cycles,6
 hash_tile,bench_lookups_per_cycle,8
 hash_tile,bench_workload_end_ns,5180
 hash_tile,bench_workload_start_ns,1843
-hash_tile,cell_area_um2,3517.72
+hash_tile,cell_area_um2,3514.06
 hash_tile,core_area_um2,6034.9
 hash_tile,die_area_um2,6395.2
 hash_tile,excepted_endpoints,0
 hash_tile,exceptions,2
-hash_tile,hold_slack_ns,0.00921
+hash_tile,hold_slack_ns,0.009752
 hash_tile,period_ns,0.833
-hash_tile,power_mw,11.2708
-hash_tile,setup_slack_ns,0.001851
+hash_tile,power_mw,11.3125
+hash_tile,setup_slack_ns,0.001133
 hash_tile,synth_cells,21304
 hash_tile,timed_endpoints,29656
-hash_tile,wire_length_um,191000
+hash_tile,wire_length_um,191888

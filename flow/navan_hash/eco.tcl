@@ -91,8 +91,29 @@ if {$setup < 0 || $hold < 0 || $electrical} {
         repair_timing -setup -repair_tns 100 -skip_buffer_removal
     }
     unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -hold -hold_margin $hold_margin
+
+    # Tile inputs
+    # Flat timing reads hold from S1 into the tiles' S2 worse than the tile
+    # views do, so a tile input under the larger margin gets one more hold
+    # cell right before its pin. A margin of 12 ps for every path instead put
+    # hold cells at the S1 outputs, which then drove both tiles of a column
+    # at up to 481 ps of slew, and at phv_in_cfg, which lost 58 ps of setup.
+    set tile_inputs 0
+    foreach path [find_timing_paths -path_delay min -corner fast -slack_max $eco_tile_hold_margin \
+            -group_path_count 2000 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if {![string match "u_tile_*" [get_full_name $pin]]} continue
+        if {[get_property $pin slack_max] < $eco_setup_room} continue
+        incr tile_inputs
+        insert_buffer -buffer_cell $eco_tile_hold_cell -load_pins $pin \
+            -buffer_name eco_hold_$tile_inputs -net_name eco_hold_net_$tile_inputs
+    }
+    utl::info FLW 99 "$tile_inputs tile inputs given a hold cell"
     set_dont_use $dont_use
+
+    # Slew of the new cells
+    repair_design
 
     # Only new and resized cells may move
     set kept {}

@@ -8,8 +8,8 @@ TOP_SDC := constraints/navan_hash_common.sdc constraints/navan_hash_func.sdc \
 	constraints/navan_hash_shift.sdc constraints/navan_hash_capture.sdc
 TOP_SETTINGS := flow/navan_hash/settings.tcl
 
-# Six threads at this level
-TOP_THREADS := 6
+# Eight threads at this level
+TOP_THREADS := 8
 TOP_OPENROAD := openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
 # Tile views, as the tile's own rules write them, so that a clean build

@@ -52,7 +52,12 @@ set pin_length 0.5
 set bump_pitch 50.0
 set bump_pad 20.0
 set mesh_pitch 10.0
-set mesh_width 1.6
+
+# With M8 and M9 straps of 1.6 um the routed top dropped 2.02% at the
+# south-row tiles, just over its share. Wider straps lowered the drop of
+# the same top in sign-off's ir, and 2.0 um is the widest that the layers
+# allow.
+set mesh_width 2.0
 
 # Placement and repair
 set signal_layers M2-M7
@@ -94,8 +99,11 @@ set route_adjustments {M2 0.5 M3 0.3}
 
 # Flat timing of the routed top read hold from S1 into the tiles' S2 8.3 ps
 # worse than the top did on the tile views (-9.9 against -1.6 ps at FF), so
-# the ECO repairs hold with that and a few ps more.
-set eco_hold_margin 12
+# the ECO holds tile inputs to that and a few ps more. The cell is placed
+# only where setup keeps the room given.
+set eco_tile_hold_margin 12
+set eco_tile_hold_cell HB1xp67_ASAP7_75t_L
+set eco_setup_room 40
 
 # Both flavours, since the filler beside a cell must share its implant
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -114,12 +114,9 @@ to 4 violations and then stopped:
    [INFO DRT-0180] Post processing.
    [ERROR DRT-0206] checkConnectivity error.
 
-So the real-view top has no final database yet. A ``signoff`` run was made
-on the routed database before the ECO instead, with a GDS streamed from it
-by hand and no fill (fill is placed in the final stage). Its results are
-below. The ECO's route fault was not diagnosed in this session; a net whose
-pins moved in the round and kept part of its old wiring is the first
-suspect.
+A ``signoff`` run was then made on the routed database before the ECO, with
+a GDS streamed from it by hand and no fill (fill is placed in the final
+stage). Its results are in the next section.
 
 The comment in ``flow/navan_hash/global_route.tcl`` that states the
 extraction gap was corrected after this global route ran, so a new build
@@ -152,3 +149,130 @@ so the ECO's estimate that met it can be trusted once its route completes.
 The wells fail because the fill, which joins the n-wells to the taps, is
 placed in the final stage. Setup and hold in shift and capture pass but for
 the same two hold endpoints. The misses stand in ``signoff/pending``.
+
+ECO and final top
+~~~~~~~~~~~~~~~~~
+
+The round found its touched nets by changed instances, which misses a net
+whose sinks moved to another net or whose cell swapped inputs. We changed it
+to compare each net's own list of pins, masters and places, as the tile's
+ECO does, and ran it again on the same extraction. It touched the same 659
+nets and stopped at the same point, and this time the router's own lines
+(printed to standard output, not to the log) named the net:
+
+.. code-block:: text
+
+   Error: phv_in_data[44] 1 pin not visited #guides = 48
+   Error: checkConnectivity break, net phv_in_data[44]
+   [ERROR DRT-0206] checkConnectivity error.
+
+The open piece lay at the net's port on the west edge. We did not find the
+cause inside the router. The round now removes the wires of every signal
+net after its repair and routes the whole top again from the guides, as the
+first detailed route had done cleanly. For the hold misses of flat timing
+(see *Flat timing* below) the round's hold margin was raised from 5 to 12 ps
+in the same run.
+
+The round upsized the 268 result port drivers, buffered 8 slew misses,
+resized 17 cells for setup and inserted 238 hold cells, and by its estimate
+met setup (0.0 ps) and hold (+12.0 ps). The new route ended clean after 8
+iterations in 92 minutes on six threads (7,566 violations after the first).
+Extracted in the final stage, the top came out worse than before the ECO:
+
+===================== ================== =============
+Extracted top         Before the ECO     Final
+===================== ================== =============
+Setup WNS at SS       -22.7 ps           -45.5 ps
+Setup TNS             -105 ps            -57 ps
+Hold WNS at FF        -1.6 ps            +6.1 ps
+Slew misses at SS     73                 62
+Cell area             2,648 um2          2,674 um2
+Hold cell area        \-                 4.97%
+===================== ================== =============
+
+Both new misses come from the higher hold margin, which applied to every
+path. The worst setup path starts at ``phv_in_cfg``, where a ``HB2xp67``
+hold cell (58.5 ps) now stands between the port and its input buffer, and
+61 of the 62 slew misses are hold cells placed at S1 outputs that drive
+both tiles of a column (up to 481 ps). The rest of the setup misses are on
+the broadcast to tile 3, whose new route has a 76 ps wire on one segment.
+Port registers stay 29.7 ps off their mean at SS and 26.1 ps at FF.
+
+For the next run the round keeps the 5 ps margin for every path, gives a
+hold cell right before a tile's input pin where that pin is under 12 ps, and
+repairs slew after the hold repair (committed after this run).
+
+Sign-off on the final top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/navan_hash.toml --record`` on the final top (the
+GDS from ``make``'s rule, with fill) ran every check. 24 passed, DRC, LVS
+with the wells joined by the fill, equivalence, crossings, clocks (33 of 33),
+gate simulation (22 of 22), coverage and mutants among them. Hold passes in
+every mode and corner. The misses:
+
+.. code-block:: text
+
+   FAIL  slack        44 of 46 items passed
+           fail setup/func/SS: -0.045459 ns (at least 0), phv_in_cfg to u_input_stage.quarter[0].phv_s1[12]$_DFF_P_/D; 4 of 11168 endpoints miss
+   OPEN  electrical   10 of 19 items passed
+           fail slew/func/SS: 62 pins over; worst hold15623/Y 0.4814 ns (at most 0.32)
+           fail slew/func/TT: 1 pins over; worst u_delay_line.quarter[0].phv_d2[31]$_DFF_P_/D 0.363 ns (at most 0.32)
+   OPEN  ir           1 of 2 items passed
+           fail drop/VDD: 2.0223 % (at most 2), 14.2 mV at u_tile_5 (180.279, 29.343)
+   OPEN  levels       0 of 1 items passed
+           fail hash_tile: build/signoff/hash_tile/report.json says FAIL
+
+``levels`` read the sign-off report of the tile that this top was built on,
+which failed on its IR drop. The tile with the finer M5 grid passes, and
+the top has not yet been built on its views. The run's ``slack``, ``lvs``
+and ``record`` checks also failed on rows of ``signoff/pending`` that no
+longer covered a miss (hold, wells and the missing record row), and those
+rows are removed.
+
+IR drop of the top's grid
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drop peaks at the tiles of the south row (13 to 14 mV at the tiles of
+columns 0 to 2, 9 mV at column 3), and the top's own cells see at most
+11.8 mV. To see how much the M8 and M9 mesh takes, we widened its straps on
+a copy of the routed top before the ECO, where M8 and M9 carry no signal, and
+ran ``signoff run --only ir`` on it:
+
+======================= =============== ===============
+M8 and M9 strap width   VDD             VSS
+======================= =============== ===============
+1.6 um (the flow)       2.022%          1.894%
+2.0 um                  1.848%          1.698%
+2.4 um                  1.725%          1.550%
+======================= =============== ===============
+
+The widened straps keep their centre lines and vias, so the figures slightly
+overstate the via resistance. The flow cannot draw 2.4 um, since 2.0 um is
+the widest strap that the layers allow (PDN-0107), so the next run of the
+top takes 2.0 um, which reads 0.15% under the top's share.
+
+
+Flat timing
+~~~~~~~~~~~
+
+At global route the flat timing check had read hold -37 ps from the
+``phv_in`` ports into S1. That came from the port budgets: flat, the mean
+clock arrival that they count from took in the 40,000 tile flops, which at
+FF arrive about 90 ps after S1 and S6. The interface defines the budgets
+against the top's own port registers, as the top's sign-off times them with
+the tiles as macros, so the flat session now leaves the flops inside tiles
+out of that mean (commit 2b0d2d0). On the routed top before the ECO it then
+read:
+
+.. code-block:: text
+
+   func fast hold: worst -0.010 ns, total -0.765 ns, 230 failing endpoints
+   shift fast hold: worst -0.009 ns, total -0.179 ns, 71 failing endpoints
+
+The worst paths run from S1 into tile 0's S2 register, which the top read
+at -1.6 ps on the tile views, 8.3 ps better. On the final top, after the
+ECO's hold repair at 12 ps of margin, flat timing still reads hold -9 ps
+from S1 into tile 0 (56 endpoints in func, 7 in shift and capture), while the
+top's worst hold on the views is +5.9 ps, so the gap is 8 to 15 ps and not a fixed
+margin. Its cause was not found.

@@ -27,4 +27,6 @@ navan_hash   3d78ead  clock tree      0.0     0       +5.0   \-       \-    2,62
 navan_hash   3d78ead  global route    0.0     0       +5.5   0        \-    2,648 um2    navan_hash_route.rst
 navan_hash   3d78ead  detailed route  -22.7   -105    -1.6   \-       0     2,648 um2    navan_hash_route.rst
 navan_hash   3d78ead  ECO             \-      \-      \-     \-       \-    \-           navan_hash_route.rst, route stopped
+navan_hash   \-       ECO             \-      \-      \-     \-       \-    \-           navan_hash_route.rst, stopped again
+navan_hash   7ebc5ad  ECO, final      -45.5   -57     +6.1   \-       0     2,674 um2    navan_hash_route.rst
 ============ ======== =============== ======= ======= ====== ======== ===== ============ ===========================

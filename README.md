@@ -14,63 +14,69 @@ results six cycles later, and has staggered-shift scan on four 100 MHz phases.
 The design is described in [doc/plan.rst](doc/plan.rst), the ports and
 registers in [doc/interface.rst](doc/interface.rst), and the review of the plan
 in [doc/design_review.rst](doc/design_review.rst). The runs are in
-[runs/runs.rst](runs/runs.rst).
+[runs/runs.rst](runs/runs.rst). For the tester, the chain and phase map is
+[doc/chain_map.rst](doc/chain_map.rst), written by
+`flow/navan_hash/chain_map.py` from the final top. The IR maps of the
+functional and shift workloads at both levels are in `doc/ir`, drawn by
+`scripts/ir_map.py` when `make own-checks` runs the shift IR check.
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen: the RTL in `rtl/` has not changed since commit 46d2de7, and no run of the first full pass called for a change, so the freeze is declared at the commit that carries this line. Later changes to it go through the ECO flow.
+The block is **not signed off**. The tile is: `signoff run` on the tile of
+commit cd80c61 (M5 straps at 2.7 um) gives SIGNOFF PASS. The top is not, and
+its last whole run was on the views of the tile before that change.
 
-The tile has been taken from a clean build to GDS and views, and its whole
-`signoff` run fails only on static IR drop (0.41% against 0.4%). The top has been taken
-through every stage on provisional tile views and, on the real tile views,
-through detailed routing (clean after 23 iterations). Its ECO round met setup
-and hold by its own estimate, but the ECO's detailed route stopped with
-DRT-0206, so the real-view top has no final database or GDS from the flow
-yet. A whole `signoff` run on the routed database before the ECO, with a GDS
-streamed from it by hand, fails on setup (-22.7 ps), hold (-1.7 ps), slew
-(73 pins), IR drop (2.02% against the top's 2.0%), wells (no fill yet) and
-the tile's own verdict, and passes the other 24 checks, DRC among them (see
-`runs/navan_hash_route.rst`).
+The RTL is frozen at commit 788a95c: the RTL in `rtl/` has not changed since
+commit 46d2de7, and no run of the first full pass called for a change. Later
+changes to it go through the ECO flow.
 
-Figures below come from the tile's run at commit 33dc58a (flow of 124d4d1
-with the ECO stage's net renaming) and the top's runs at commits 3d78ead to d17dbaa. The project's own checks ran on the
-final tile and the top at global route, with estimated wires on the top.
+Both levels have been taken through every stage to GDS. The top was routed
+by the flow of commit 3d78ead on the tile views of commit 33dc58a, and its
+ECO and final stage ran with the scripts of commit 7ebc5ad. Its whole
+`signoff` run passes 24 checks (DRC, LVS, equivalence, clocks, gate
+simulation, coverage and mutants among them) and misses setup by 45.5 ps,
+slew at 62 pins, IR drop by 0.02% and the levels check, which reads the old
+tile's FAIL. The causes are in `runs/navan_hash_route.rst` and the misses in
+`signoff/pending`. The next run of the top takes the new tile views, M8 and
+M9 straps of 2.0 um, and an ECO round that gives the tile inputs their hold
+margin at the pins.
+
+Figures below come from the tile of commit cd80c61 and the top described
+above. The project's own checks ran on the final top with the tile views it
+was built on (commit 33dc58a).
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| 1.20 GHz (833 ps) at SS, 5% OCV, 25 ps uncertainty | tile +0.6 ps after the ECO (signoff: setup passes in every mode and corner); top -22.7 ps routed and extracted before the ECO, whose estimate then met it (real tile views) | hash_tile route, navan_hash route |
-| Hold at FF, 8 ps uncertainty | tile +9.2 ps (signoff: hold passes in every mode); top -1.6 ps routed, before the ECO | same |
-| Setup and hold clean in func, shift and capture | tile: yes (signoff slack, 45 of 45 items); top: setup misses in func only, hold by 1.7 ps in all three (routed, before the ECO). Flat timing at global route misses hold by 37 ps (open) | signoff runs |
+| 1.20 GHz (833 ps) at SS, 5% OCV, 25 ps uncertainty | tile +1.1 ps (signoff: setup passes in every mode and corner); top -45.5 ps at 4 endpoints | signoff runs |
+| Hold at FF, 8 ps uncertainty | tile +9.8 ps; top +5.9 ps (signoff: hold passes in every mode at both levels) | signoff runs |
+| Setup and hold clean in func, shift and capture | tile: yes (signoff slack, 45 of 45 items); top: setup misses in func only. Flat timing misses hold by 9 ps at FF from S1 into tile 0 and setup by 45 ps (open) | signoff runs, own check flat_timing |
 | Latency at most 8 cycles, PHV aligned with results | 6 cycles | bench workload run |
 | Eight lookups a cycle | 8.000 | bench workload run |
-| Tile starting utilization 54% | 54.0% (core 109.566 x 55.080 um, outline 111.726 x 57.240 um) | hash_tile floorplan |
-| SLVT at most 25% of cells per level | 0% at both levels (no SLVT in the Vt list) | synthesis, placement |
-| Hold buffers under 8% of cell area per level | tile 1.85%, top 4.37% (top at global route) | own check hold_buffers |
-| Adjacent shift phases at least 2.0 ns apart at the flops | 2.046 ns, phases 1 to 2 at SS, timed flat with the top at global route | own check phase_separation |
-| At most 48 chains, balanced within 10% | 48 chains of 779 to 784 flops at the top (0.6%); 6 chains of 708 to 709 a tile | top scan stage |
-| Static IR drop at most 3% per rail at 1.25x peak power | tile 0.41% against its 0.4% share (miss); top 2.02% VDD against its 2.0% share (routed, before the ECO); shift workload 0.59% VDD and 0.53% VSS at 1.25 times its 22.0 mW, both levels together (top at global route) | signoff ir, own check shift_ir |
-| About 207,000 placed cells | 207,162 with taps: 188,664 in the eight tiles (8 x 23,583) and 18,498 at the top at global route (15,793 and 2,705 taps) | tile final, top global route |
+| Tile starting utilization 54% | 54.0% (core 109.566 x 55.080 um, outline 111.726 x 57.240 um), 58.3% final | hash_tile floorplan, own check utilization |
+| SLVT at most 25% of cells per level | 0% at both levels (no SLVT in the Vt list) | own check slvt_share |
+| Hold buffers under 8% of cell area per level | tile 1.85%, top 4.97% | own check hold_buffers |
+| Adjacent shift phases at least 2.0 ns apart at the flops | 2.091 ns, phases 1 to 2 at SS, timed flat | own check phase_separation |
+| At most 48 chains, balanced within 10% | 48 chains of 779 to 784 flops (0.6%), 48 lockup latches, 9 flops outside the chains | own check chains |
+| Shift simulation through every chain on every phase | 48 chains of 784 bits on the four phases, 37,632 bits checked | own check scan_shift_sim |
+| Static IR drop at most 3% per rail at 1.25x peak power | tile 0.204% VDD and 0.222% VSS against its 0.4% share; top 2.022% VDD against its 2.0% share (miss) and 1.894% VSS; shift workload 0.60% VDD and 0.53% VSS at 1.25 times its 22.4 mW, both levels together | signoff ir, own check shift_ir |
+| No control output unknown after reset (four-state) | pass | own check four_state |
+| About 207,000 placed cells | 207,000 with taps: 188,256 in the eight tiles (8 x 23,532) and 18,744 at the top (16,039 and 2,705 taps) | tile final, top final |
 
 ## Open items
 
-- The top's ECO route, which stopped with DRT-0206 (checkConnectivity), and
-  then its final database, GDS, chain map for the tester, layout picture,
-  whole `signoff` run and row in `runs/signoff.csv`. The misses of the run on
-  the routed database before the ECO stand in `signoff/pending`.
-- IR drop of the top's grid, 2.02% against its 2.0% share, at the south-row
-  tiles.
-- Static IR drop of the tile, 0.41% against its 0.4% share. A finer M5 grid
-  (2.7 um) read about half the peak in a trial and goes into the next tile
-  run (`signoff/pending`).
-- Flat timing across the hierarchy misses hold by up to 37 ps at FF on the top
-  at global route (`signoff/pending`). Phase separation (2.046 ns), chains,
-  the scan shift simulation (48 chains on four phases), shift IR,
-  utilization, SLVT share, hold buffers and the four-state simulation pass
-  there, but none of the own checks has run on the routed top yet.
-- The IR maps of both workloads and the chain and phase map for the tester,
-  from the final top.
-- The tile's detailed routing takes about two hours, most of it in its first
-  three iterations; the cause is not known.
+- The top on the new tile views, with M8 and M9 straps of 2.0 um (a trial on
+  the routed top read 1.85% against the 2.0% share) and the changed ECO
+  round, and then its whole `signoff` run. Until then the misses of its last
+  run stand in `signoff/pending`: setup -45.5 ps, 62 slew misses at hold
+  cells, IR 2.02% and the levels check.
+- The ECO's detailed route on the routed top stopped twice with DRT-0206 on
+  a west-edge port net when only the touched nets were routed again. The
+  round now routes every net again, which changes the timing it repaired;
+  the cause in the router was not found.
+- Flat timing across the hierarchy reads hold from S1 into tile 0 8 to 15 ps
+  worse than the top does on the tile views (`signoff/pending`).
+- The tile's flow report reads setup -1.9 ps on one `rst_n` path where
+  sign-off reads +1.1 ps on its own extraction of the same layout.
 
 ## Using the repository
 
@@ -89,6 +95,6 @@ Verilator 5, Icarus Verilog, KLayout and Python 3.11.
 | `scripts/four_state.sh` | Four-state reset simulation in Icarus |
 
 `build/` holds every result. Each stage is redone when the content of its
-inputs changes, so a fresh checkout rebuilds only what changed. The tile's
-detailed routing takes about two hours on six threads and its ECO route one
-more, so `make` from a clean build takes about four hours.
+inputs changes, so a fresh checkout rebuilds only what changed. Both levels
+run on eight threads. The tile's flow takes about 2 hours 10 minutes from a
+clean build, 77 minutes of it in detailed routing and 43 in the ECO's route.

@@ -275,4 +275,26 @@ at -1.6 ps on the tile views, 8.3 ps better. On the final top, after the
 ECO's hold repair at 12 ps of margin, flat timing still reads hold -9 ps
 from S1 into tile 0 (56 endpoints in func, 7 in shift and capture), while the
 top's worst hold on the views is +5.9 ps, so the gap is 8 to 15 ps and not a fixed
-margin. Its cause was not found.
+margin.
+
+The cause is in the flat check, not in the layout. On one of these paths,
+into ``u_tile_0/u_input.phv_s2[202]``, the top on the tile views has +12.0 ps
+and flat timing -8.8 ps. The top times the wire from S1's inverter
+``_6668_`` to the tile pin at 24.7 ps, while flat timing gives the whole net,
+into the tile's input buffer, no delay and the driver's slew:
+
+.. code-block:: text
+
+   Cap  Slew  Delay   Time   Description
+  11.8  23.5    9.5  366.3 v _6668_/Y (INVx4_ASAP7_75t_R)
+        23.5    0.0  366.3 v u_tile_0/input1663/A (BUFx2_ASAP7_75t_R)
+
+Each level's SPEF holds only its own part of a net that crosses the tile's
+edge, and sta finds no network from the driver to a load inside the tile.
+Flat timing is therefore pessimistic for hold and optimistic for setup by
+the boundary wires, and its misses there say nothing until the two levels'
+parasitics are joined into one network per net. That is the next change to
+``scripts/flat_sta.py``; the miss stays in ``signoff/pending`` until then.
+The 12 ps hold margin at tile inputs in the next run's ECO was set from this
+gap before its cause was known, and can go back to the common 5 ps once the
+check is mended.

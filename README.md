@@ -49,7 +49,7 @@ was built on (commit 33dc58a).
 |---|---|---|
 | 1.20 GHz (833 ps) at SS, 5% OCV, 25 ps uncertainty | tile +1.1 ps (signoff: setup passes in every mode and corner); top -45.5 ps at 4 endpoints | signoff runs |
 | Hold at FF, 8 ps uncertainty | tile +9.8 ps; top +5.9 ps (signoff: hold passes in every mode at both levels) | signoff runs |
-| Setup and hold clean in func, shift and capture | tile: yes (signoff slack, 45 of 45 items); top: setup misses in func only. Flat timing misses hold by 9 ps at FF from S1 into tile 0 and setup by 45 ps (open) | signoff runs, own check flat_timing |
+| Setup and hold clean in func, shift and capture | tile: yes (signoff slack, 45 of 45 items); top: setup misses in func only. Flat timing misses hold by 9 ps at FF from S1 into tile 0, where it leaves out the boundary wires, and setup by 45 ps (open) | signoff runs, own check flat_timing |
 | Latency at most 8 cycles, PHV aligned with results | 6 cycles | bench workload run |
 | Eight lookups a cycle | 8.000 | bench workload run |
 | Tile starting utilization 54% | 54.0% (core 109.566 x 55.080 um, outline 111.726 x 57.240 um), 58.3% final | hash_tile floorplan, own check utilization |
@@ -73,8 +73,11 @@ was built on (commit 33dc58a).
   a west-edge port net when only the touched nets were routed again. The
   round now routes every net again, which changes the timing it repaired;
   the cause in the router was not found.
-- Flat timing across the hierarchy reads hold from S1 into tile 0 8 to 15 ps
-  worse than the top does on the tile views (`signoff/pending`).
+- Flat timing across the hierarchy misses hold by 9 ps from S1 into tile 0,
+  but the check gives nets that cross a tile's edge no wire delay, since each
+  level's SPEF holds only its part of such a net. It needs the two levels'
+  parasitics joined per net before its figures at the tile edge mean
+  anything (`signoff/pending`, `runs/navan_hash_route.rst`).
 - The tile's flow report reads setup -1.9 ps on one `rst_n` path where
   sign-off reads +1.1 ps on its own extraction of the same layout.
 

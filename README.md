@@ -55,7 +55,7 @@ was built on (commit 33dc58a).
 | Tile starting utilization 54% | 54.0% (core 109.566 x 55.080 um, outline 111.726 x 57.240 um), 58.3% final | hash_tile floorplan, own check utilization |
 | SLVT at most 25% of cells per level | 0% at both levels (no SLVT in the Vt list) | own check slvt_share |
 | Hold buffers under 8% of cell area per level | tile 1.85%, top 4.97% | own check hold_buffers |
-| Adjacent shift phases at least 2.0 ns apart at the flops | 2.091 ns, phases 1 to 2 at SS, timed flat | own check phase_separation |
+| Adjacent shift phases at least 2.0 ns apart at the flops | 2.091 ns, phases 1 to 2 at SS, timed flat (without the wire delay at each tile's clock pin, see the flat timing item below) | own check phase_separation |
 | At most 48 chains, balanced within 10% | 48 chains of 779 to 784 flops (0.6%), 48 lockup latches, 9 flops outside the chains | own check chains |
 | Shift simulation through every chain on every phase | 48 chains of 784 bits on the four phases, 37,632 bits checked | own check scan_shift_sim |
 | Static IR drop at most 3% per rail at 1.25x peak power | tile 0.204% VDD and 0.222% VSS against its 0.4% share; top 2.022% VDD against its 2.0% share (miss) and 1.894% VSS; shift workload 0.60% VDD and 0.53% VSS at 1.25 times its 22.4 mW, both levels together | signoff ir, own check shift_ir |

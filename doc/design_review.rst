@@ -209,7 +209,7 @@ a run is still open, the miss stands in ``signoff/pending`` with its figure.
        at the top, and in the flat timing check.
      - ``signoff`` on the final top: setup and hold pass in capture at SS
        and FF. Flat timing of the final top in capture: setup +778 ps at SS,
-       and hold misses by up to 4.9 ps at FF from S1 into tile 0, not at the
+       and hold misses by up to 4.5 ps at FF from S1 into tile 0, not at the
        scan enable flops or the phase generator (+16.6 ps and more), so that
        miss is the flat timing row of ``signoff/pending``.
    * - 3

@@ -291,10 +291,29 @@ into the tile's input buffer, no delay and the driver's slew:
 
 Each level's SPEF holds only its own part of a net that crosses the tile's
 edge, and sta finds no network from the driver to a load inside the tile.
-Flat timing is therefore pessimistic for hold and optimistic for setup by
-the boundary wires, and its misses there say nothing until the two levels'
-parasitics are joined into one network per net. That is the next change to
-``scripts/flat_sta.py``; the miss stays in ``signoff/pending`` until then.
-The 12 ps hold margin at tile inputs in the next run's ECO was set from this
-gap before its cause was known, and can go back to the common 5 ps once the
-check is mended.
+Flat timing was therefore pessimistic for hold and optimistic for setup by
+the boundary wires. The flat sessions now read one SPEF in which
+``scripts/spef_stitch.py`` joins each top net to the tile net behind every
+tile pin it reaches (4,728 pins). The same path then reads +3.2 ps, with
+12.2 ps of wire into the tile's input buffer:
+
+.. code-block:: text
+
+   Cap  Slew  Delay   Time   Description
+  13.1  25.6    9.7  366.5 v _6668_/Y (INVx4_ASAP7_75t_R)
+        46.2  12.2  378.6 v u_tile_0/input1663/A (BUFx2_ASAP7_75t_R)
+
+Flat timing of the final top with joined parasitics:
+
+============= ================================ =================================
+Mode          Setup at SS                      Hold at FF
+============= ================================ =================================
+func          -45.5 ps (41 endpoints)          -4.3 ps (9 endpoints)
+shift         +778 ps                          -4.5 ps (6 endpoints)
+capture       +778 ps                          -4.5 ps (6 endpoints)
+============= ================================ =================================
+
+The hold misses are all on S1 to tile 0 paths among the five worst of each
+run, a few ps worse than the top reads them on the tile views, which is
+within the 12 ps that the next run's ECO gives tile inputs. Phase
+separation, timed the same way, is 2.083 ns between phases 1 and 2 at SS.

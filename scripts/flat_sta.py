@@ -4,6 +4,7 @@ import os
 import pathlib
 import re
 import subprocess
+import sys
 import threading
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -49,6 +50,30 @@ def liberty(corner, work):
     return files
 
 
+STITCH_LOCK = threading.Lock()
+
+
+def stitched(top_spef, tile_spef, work):
+    """One SPEF of the flat design, from the two levels' SPEFs joined at
+    every tile pin by spef_stitch.py, written once for each pair. Read side by
+    side, sta finds no network from a top driver to a load inside a tile and
+    gives such a wire no delay."""
+    key = "_".join(pathlib.Path(path).parent.parent.name + "_" + pathlib.Path(path).stem for path in (top_spef, tile_spef))
+    out = pathlib.Path(work) / "parasitics" / f"{key}.spef"
+    with STITCH_LOCK:
+        newest = max(os.path.getmtime(top_spef), os.path.getmtime(tile_spef))
+        if not out.exists() or os.path.getmtime(out) < newest:
+            out.parent.mkdir(parents=True, exist_ok=True)
+            partial = out.with_suffix(".partial")
+            result = subprocess.run([sys.executable, str(ROOT / "scripts/spef_stitch.py"), "--top", str(top_spef),
+                                     "--tile", str(tile_spef), "--out", str(partial)],
+                                    capture_output=True, text=True)
+            if result.returncode or not partial.exists():
+                raise SessionError(f"SPEF stitching failed: {(result.stdout + result.stderr).strip()[-300:]}")
+            os.replace(partial, out)
+    return out
+
+
 def load(corner, top, tile, top_spef, tile_spef, work, label):
     """Tcl that reads the corner and the flat design, and stops unless every net driver has parasitics.
     Without parasitics (both None) the wires are ideal, which serves small test netlists only."""
@@ -73,8 +98,7 @@ proc read_parasitics {{spef args}} {{
     read_spef {{*}}$args $spef
     sta::set_path_divider /
 }}
-foreach instance $tiles {{ read_parasitics "{tile_spef}" -path [get_full_name $instance] }}
-read_parasitics "{top_spef}"
+read_parasitics "{stitched(top_spef, tile_spef, work)}"
 report_parasitic_annotation -report_unannotated > {work}/{label}_annotation.txt
 set annotation [open {work}/{label}_annotation.txt]
 set text [read $annotation]

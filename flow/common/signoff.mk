@@ -191,7 +191,10 @@ test-check-flat_timing:
 	grep -q "shift slow hold: worst -.* 8 failing endpoints" $(OWN_TESTS)/flat_timing.txt
 	grep -q "shift slow setup: worst [0-9]" $(OWN_TESTS)/flat_timing.txt
 	grep -q "^FLAT_TIMING FAIL" $(OWN_TESTS)/flat_timing.txt
-	@echo "check_flat_timing.py fails on tests/cases as it should"
+	! $(PYTHON) scripts/spef_stitch.py --top tests/cases/spef_stitch_top.spef --tile tests/cases/spef_stitch_tile.spef \
+		--out $(OWN_TESTS)/spef_stitch.spef > $(OWN_TESTS)/spef_stitch.txt 2>&1
+	grep -q "^SPEF_STITCH FAIL: no net of .* reaches port phv_data\[7\]" $(OWN_TESTS)/spef_stitch.txt
+	@echo "check_flat_timing.py and spef_stitch.py fail on tests/cases as they should"
 
 test-check-scan_shift_sim:
 	@mkdir -p $(OWN_TESTS)

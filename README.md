@@ -49,13 +49,13 @@ was built on (commit 33dc58a).
 |---|---|---|
 | 1.20 GHz (833 ps) at SS, 5% OCV, 25 ps uncertainty | tile +1.1 ps (signoff: setup passes in every mode and corner); top -45.5 ps at 4 endpoints | signoff runs |
 | Hold at FF, 8 ps uncertainty | tile +9.8 ps; top +5.9 ps (signoff: hold passes in every mode at both levels) | signoff runs |
-| Setup and hold clean in func, shift and capture | tile: yes (signoff slack, 45 of 45 items); top: setup misses in func only. Flat timing misses hold by 9 ps at FF from S1 into tile 0, where it leaves out the boundary wires, and setup by 45 ps (open) | signoff runs, own check flat_timing |
+| Setup and hold clean in func, shift and capture | tile: yes (signoff slack, 45 of 45 items); top: setup misses in func only. Flat timing misses hold by 4.5 ps at FF from S1 into tile 0 and setup by 45.5 ps (open) | signoff runs, own check flat_timing |
 | Latency at most 8 cycles, PHV aligned with results | 6 cycles | bench workload run |
 | Eight lookups a cycle | 8.000 | bench workload run |
 | Tile starting utilization 54% | 54.0% (core 109.566 x 55.080 um, outline 111.726 x 57.240 um), 58.3% final | hash_tile floorplan, own check utilization |
 | SLVT at most 25% of cells per level | 0% at both levels (no SLVT in the Vt list) | own check slvt_share |
 | Hold buffers under 8% of cell area per level | tile 1.85%, top 4.97% | own check hold_buffers |
-| Adjacent shift phases at least 2.0 ns apart at the flops | 2.091 ns, phases 1 to 2 at SS, timed flat (without the wire delay at each tile's clock pin, see the flat timing item below) | own check phase_separation |
+| Adjacent shift phases at least 2.0 ns apart at the flops | 2.083 ns, phases 1 to 2 at SS, timed flat | own check phase_separation |
 | At most 48 chains, balanced within 10% | 48 chains of 779 to 784 flops (0.6%), 48 lockup latches, 9 flops outside the chains | own check chains |
 | Shift simulation through every chain on every phase | 48 chains of 784 bits on the four phases, 37,632 bits checked | own check scan_shift_sim |
 | Static IR drop at most 3% per rail at 1.25x peak power | tile 0.204% VDD and 0.222% VSS against its 0.4% share; top 2.022% VDD against its 2.0% share (miss) and 1.894% VSS; shift workload 0.60% VDD and 0.53% VSS at 1.25 times its 22.4 mW, both levels together | signoff ir, own check shift_ir |
@@ -73,11 +73,11 @@ was built on (commit 33dc58a).
   a west-edge port net when only the touched nets were routed again. The
   round now routes every net again, which changes the timing it repaired;
   the cause in the router was not found.
-- Flat timing across the hierarchy misses hold by 9 ps from S1 into tile 0,
-  but the check gives nets that cross a tile's edge no wire delay, since each
-  level's SPEF holds only its part of such a net. It needs the two levels'
-  parasitics joined per net before its figures at the tile edge mean
-  anything (`signoff/pending`, `runs/navan_hash_route.rst`).
+- Flat timing across the hierarchy misses hold by 4.5 ps from S1 into tile
+  0 and setup by the top's own 45.5 ps (`signoff/pending`). It reads the two
+  levels' parasitics joined at every tile pin by `scripts/spef_stitch.py`;
+  read side by side, as before, the nets across a tile's edge had no wire
+  delay.
 - The tile's flow report reads setup -1.9 ps on one `rst_n` path where
   sign-off reads +1.1 ps on its own extraction of the same layout.
 

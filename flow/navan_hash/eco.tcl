@@ -99,14 +99,20 @@ if {$setup < 0 || $hold < 0 || $electrical} {
     # cell right before its pin. A margin of 12 ps for every path instead put
     # hold cells at the S1 outputs, which then drove both tiles of a column
     # at up to 481 ps of slew, and at phv_in_cfg, which lost 58 ps of setup.
-    set tile_inputs 0
+    # The pins are listed before the first insertion, which leaves the
+    # found paths pointing into a changed timing graph.
+    set held_pins {}
     foreach path [find_timing_paths -path_delay min -corner fast -slack_max $eco_tile_hold_margin \
             -group_path_count 2000 -endpoint_path_count 1] {
         set pin [get_property $path endpoint]
         if {![string match "u_tile_*" [get_full_name $pin]]} continue
         if {[get_property $pin slack_max] < $eco_setup_room} continue
+        lappend held_pins [get_full_name $pin]
+    }
+    set tile_inputs 0
+    foreach name $held_pins {
         incr tile_inputs
-        insert_buffer -buffer_cell $eco_tile_hold_cell -load_pins $pin \
+        insert_buffer -buffer_cell $eco_tile_hold_cell -load_pins [get_pins $name] \
             -buffer_name eco_hold_$tile_inputs -net_name eco_hold_net_$tile_inputs
     }
     utl::info FLW 99 "$tile_inputs tile inputs given a hold cell"

@@ -317,3 +317,23 @@ The hold misses are all on S1 to tile 0 paths among the five worst of each
 run, a few ps worse than the top reads them on the tile views, which is
 within the 12 ps that the next run's ECO gives tile inputs. Phase
 separation, timed the same way, is 2.083 ns between phases 1 and 2 at SS.
+
+Top on the new tile views
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top was then built again by ``make navan_hash`` from an empty top build
+folder, on the views of the tile of commit cd80c61, with the M8 and M9
+straps at 2.0 um and the flow of commit 1d98748 on eight threads. The clock
+tree met setup with hold +3.2 ps, global route had no overflow (M4 at 27%,
+M2 at 26%) and met setup with hold +5.4 ps and 44 slew misses at the result
+port drivers, and detailed routing ended clean after 18 iterations in 89
+minutes. On the extracted route the ECO read setup -12.8 ps and hold
+-18.4 ps before its repair.
+
+The ECO then aborted in ``sta::Properties::getProperty`` on a path end: the
+new step that gives tile inputs a hold cell inserted cells while it walked
+the path ends that ``find_timing_paths`` had returned, which point into the
+timing graph that each insertion changes. The step now lists the pins first
+(commit 40f9300), and the ECO was started again from the same extraction. Its
+result, the final top and its sign-off are not in this record.
+

@@ -29,4 +29,8 @@ navan_hash   3d78ead  detailed route  -22.7   -105    -1.6   \-       0     2,64
 navan_hash   3d78ead  ECO             \-      \-      \-     \-       \-    \-           navan_hash_route.rst, route stopped
 navan_hash   \-       ECO             \-      \-      \-     \-       \-    \-           navan_hash_route.rst, stopped again
 navan_hash   7ebc5ad  ECO, final      -45.5   -57     +6.1   \-       0     2,674 um2    navan_hash_route.rst
+navan_hash   1d98748  clock tree      0.0     0       +3.2   \-       \-    \-           navan_hash_route.rst, new tile views
+navan_hash   1d98748  global route    0.0     0       +5.4   0        \-    2,657 um2    navan_hash_route.rst, new tile views
+navan_hash   1d98748  detailed route  -12.8   \-      -18.4  \-       0     2,657 um2    navan_hash_route.rst, new tile views
+navan_hash   1d98748  ECO             \-      \-      \-     \-       \-    \-           navan_hash_route.rst, aborted
 ============ ======== =============== ======= ======= ====== ======== ===== ============ ===========================

@@ -333,7 +333,10 @@ minutes. On the extracted route the ECO read setup -12.8 ps and hold
 The ECO then aborted in ``sta::Properties::getProperty`` on a path end: the
 new step that gives tile inputs a hold cell inserted cells while it walked
 the path ends that ``find_timing_paths`` had returned, which point into the
-timing graph that each insertion changes. The step now lists the pins first
-(commit 40f9300), and the ECO was started again from the same extraction. Its
-result, the final top and its sign-off are not in this record.
+timing graph that each insertion changes. The step was changed to list the
+pins first (commit 40f9300) and the ECO started again from the same
+extraction, but it aborted at the same call, so the insertions were not the
+cause: the path ends are already unsafe to read right after
+``repair_timing -hold`` in this round. The step is still broken, and the top
+on the new views has no ECO, final database or sign-off yet.
 

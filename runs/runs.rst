@@ -33,4 +33,5 @@ navan_hash   1d98748  clock tree      0.0     0       +3.2   \-       \-    \-  
 navan_hash   1d98748  global route    0.0     0       +5.4   0        \-    2,657 um2    navan_hash_route.rst, new tile views
 navan_hash   1d98748  detailed route  -12.8   \-      -18.4  \-       0     2,657 um2    navan_hash_route.rst, new tile views
 navan_hash   1d98748  ECO             \-      \-      \-     \-       \-    \-           navan_hash_route.rst, aborted
+navan_hash   40f9300  ECO             \-      \-      \-     \-       \-    \-           navan_hash_route.rst, aborted again
 ============ ======== =============== ======= ======= ====== ======== ===== ============ ===========================

@@ -68,8 +68,9 @@ was built on (commit 33dc58a).
   the routed top read 1.85% against the 2.0% share) and the changed ECO
   round, and then its whole `signoff` run. A build by `make` from an empty
   top folder has reached a clean detailed route (setup -12.8 ps and hold
-  -18.4 ps extracted, before the ECO); its ECO stopped on a fault of the new
-  hold step, since mended, and has not finished. Until then the misses of its last
+  -18.4 ps extracted, before the ECO); its ECO aborts in the new hold step
+  for tile inputs, inside OpenSTA's `get_property` on a path end read right
+  after `repair_timing -hold`, and that step is still to be mended. Until then the misses of its last
   run stand in `signoff/pending`: setup -45.5 ps, 62 slew misses at hold
   cells, IR 2.02% and the levels check.
 - The ECO's detailed route on the routed top stopped twice with DRT-0206 on

@@ -91,21 +91,22 @@ if {$setup < 0 || $hold < 0 || $electrical} {
         repair_timing -setup -repair_tns 100 -skip_buffer_removal
     }
     unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $hold_margin
 
     # Tile inputs
-    # Flat timing reads hold from S1 into the tiles' S2 worse than the tile
-    # views do, so a tile input under the larger margin gets one more hold
-    # cell right before its pin. A margin of 12 ps for every path instead put
-    # hold cells at the S1 outputs, which then drove both tiles of a column
-    # at up to 481 ps of slew, and at phv_in_cfg, which lost 58 ps of setup.
-    # The pins are listed before the first insertion, which leaves the
-    # found paths pointing into a changed timing graph.
+    # Flat timing reads hold from S1 into the tiles' S2 a few ps worse than
+    # the tile views do, so a tile input under the larger margin gets a hold
+    # cell right before its pin, ahead of the general hold repair. A margin of
+    # 12 ps for every path instead put hold cells at the S1 outputs, which then
+    # drove both tiles of a column at up to 481 ps of slew, and at phv_in_cfg,
+    # which lost 58 ps of setup. Slack is read from the pins: path ends found
+    # by find_timing_paths after a repair stopped the tool twice (Signal 6 in
+    # Properties::getProperty).
     set held_pins {}
-    foreach path [find_timing_paths -path_delay min -corner fast -slack_max $eco_tile_hold_margin \
-            -group_path_count 2000 -endpoint_path_count 1] {
-        set pin [get_property $path endpoint]
-        if {![string match "u_tile_*" [get_full_name $pin]]} continue
+    foreach pin [get_pins -of_objects [get_cells u_tile_*]] {
+        if {[get_property $pin direction] ne "input"} continue
+        if {[get_property $pin lib_pin_name] eq "clk"} continue
+        set hold_slack [get_property $pin slack_min]
+        if {$hold_slack >= $eco_tile_hold_margin} continue
         if {[get_property $pin slack_max] < $eco_setup_room} continue
         lappend held_pins [get_full_name $pin]
     }
@@ -116,6 +117,8 @@ if {$setup < 0 || $hold < 0 || $electrical} {
             -buffer_name eco_hold_$tile_inputs -net_name eco_hold_net_$tile_inputs
     }
     utl::info FLW 99 "$tile_inputs tile inputs given a hold cell"
+
+    repair_timing -hold -hold_margin $hold_margin
     set_dont_use $dont_use
 
     # Slew of the new cells

@@ -7,6 +7,9 @@ TOP_RTL := $(call design_files,designs/navan_hash.json)
 TOP_SDC := constraints/navan_hash_common.sdc constraints/navan_hash_func.sdc \
 	constraints/navan_hash_shift.sdc constraints/navan_hash_capture.sdc
 TOP_SETTINGS := flow/navan_hash/settings.tcl
+TOP_VIEWS := $(TOP)/views
+TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/,navan_hash.lef navan_hash.v navan_hash.gds navan_hash.spef \
+	navan_hash_SS.lib navan_hash_TT.lib navan_hash_FF.lib navan_hash_func.sdc navan_hash_shift.sdc navan_hash_capture.sdc)
 
 # Eight threads at this level
 TOP_THREADS := 8
@@ -26,9 +29,9 @@ LEVELS += navan_hash
 CI_CHECKS += navan_hash-early-synth
 
 .PHONY: navan_hash navan_hash-synth navan_hash-floorplan navan_hash-pdn navan_hash-place navan_hash-cts
-.PHONY: navan_hash-route navan_hash-final navan_hash-signoff
+.PHONY: navan_hash-route navan_hash-final navan_hash-views navan_hash-signoff
 .PHONY: navan_hash-early navan_hash-early-synth navan_hash-bumps clean-navan_hash
-navan_hash: navan_hash-final
+navan_hash: navan_hash-final navan_hash-views
 navan_hash-synth: $(TOP)/1_synth.odb
 navan_hash-floorplan: $(TOP)/2_floorplan.odb
 navan_hash-pdn: $(TOP)/3_pdn.odb
@@ -36,6 +39,7 @@ navan_hash-place: $(TOP)/4_place.odb $(TOP)/reports/4_place.png
 navan_hash-cts: $(TOP)/5_2_test_hold.odb
 navan_hash-route: $(TOP)/5_4_route.odb
 navan_hash-final: $(TOP)/6_final.gds runs/navan_hash_route.png doc/chain_map.rst
+navan_hash-views: $(TOP_VIEW_FILES)
 
 # The whole sign-off run
 navan_hash-signoff: navan_hash-final
@@ -120,6 +124,39 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def $(HASH_TILE_GDS)
 	! grep -E "ERROR|WARN" $(TOP)/logs/6_gds.log
 	mv $(TOP)/gds/6_final.gds $@
 
+# Views for integration
+# Each timing view is written in a session of its own. The SDCs carry the
+# reference registers and latencies that the mode files measure on the
+# final layout. The SPEF holds the top's own nets; the tiles' are in the
+# tile views.
+$(addprefix $(TOP_VIEWS)/,navan_hash_SS.lib navan_hash_TT.lib navan_hash_FF.lib) &: $(TOP)/6_final.odb \
+		flow/navan_hash/views.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_TILE)
+	@mkdir -p $(TOP_VIEWS)
+	for corner in SS TT FF; do \
+		LEVEL_BUILD=$(TOP) HASH_TILE_VIEWS=$(HASH_TILE_VIEWS) VIEW_CORNER=$$corner $(TOP_OPENROAD) \
+			-log $(TOP)/logs/6_view_$$corner.log flow/navan_hash/views.tcl > /dev/null \
+			|| { grep -E "ERROR|Error" $(TOP)/logs/6_view_$$corner.log | tail -5; exit 1; }; \
+	done
+
+$(TOP_VIEWS)/navan_hash_%.sdc: $(TOP)/6_final.odb flow/navan_hash/mode_sdc.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_TILE)
+	@mkdir -p $(TOP_VIEWS)
+	LEVEL_BUILD=$(TOP) HASH_TILE_VIEWS=$(HASH_TILE_VIEWS) VIEW_MODE=$* $(TOP_OPENROAD) \
+		-log $(TOP)/logs/6_sdc_$*.log flow/navan_hash/mode_sdc.tcl > /dev/null \
+		|| { grep -E "ERROR|Error" $(TOP)/logs/6_sdc_$*.log | tail -5; exit 1; }
+
+$(TOP_VIEWS)/navan_hash.lef $(TOP_VIEWS)/navan_hash.v &: $(TOP)/6_final.odb flow/navan_hash/abstract.tcl
+	@mkdir -p $(TOP_VIEWS)
+	LEVEL_BUILD=$(TOP) $(TOP_OPENROAD) -log $(TOP)/logs/6_abstract.log flow/navan_hash/abstract.tcl > /dev/null \
+		|| { grep -E "ERROR|Error" $(TOP)/logs/6_abstract.log | tail -5; exit 1; }
+
+$(TOP_VIEWS)/navan_hash.spef: $(TOP)/6_final.odb
+	@mkdir -p $(TOP_VIEWS)
+	cp $(TOP)/6_final.spef $@
+
+$(TOP_VIEWS)/navan_hash.gds: $(TOP)/6_final.gds
+	@mkdir -p $(TOP_VIEWS)
+	cp $< $@
+
 # Layout picture of the routed top for the run records
 runs/navan_hash_route.png: $(TOP)/6_final.gds flow/navan_hash/layout_image.py
 	$(PYTHON_EXE) flow/navan_hash/layout_image.py $< $(ASAP7)/KLayout/asap7.lyp $@
@@ -145,4 +182,4 @@ navan_hash-bumps: $(TOP)/3_pdn.odb
 
 clean-navan_hash:
 	rm -rf $(TOP)/orfs $(TOP)/logs $(TOP)/reports $(TOP)/stamps $(TOP)/gds $(TOP)/*.odb $(TOP)/*.v $(TOP)/*.def \
-		$(TOP)/*.gds $(TOP)/*.spef
+		$(TOP)/*.gds $(TOP)/*.spef $(TOP_VIEWS)

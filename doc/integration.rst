@@ -1,0 +1,88 @@
+navan-hash integration notes
+============================
+
+The block is delivered as one hard macro, ``navan_hash``, of 508.464 x 156.600
+um, which holds the eight ``hash_tile`` macros. The chip places it whole, feeds
+it from its own bumps and connects its ports by abutment or short routes to
+the previous and next match stages, the table SRAM block to the north and the
+test controller to the south. What the ports do is given in *navan-hash
+interface*, and the chains and phases for the tester in *navan-hash scan chain
+and phase map*.
+
+
+Views
+-----
+
+``make navan_hash-views`` writes the views from the final database into
+``build/navan_hash/views``, and ``make hash_tile-views`` the tile's into
+``build/hash_tile/views``. ``make`` builds both sets.
+
+================================= ==============================================================
+File                              Contents
+================================= ==============================================================
+``navan_hash.gds``                The layout, tiles and standard cells included
+``navan_hash.lef``                Abstract: outline, signal pins, M9 supply pins, obstructions
+``navan_hash.v``                  Netlist, tiles as ``hash_tile`` instances, no taps or fill
+``hash_tile.v``                   The tile's netlist, for a flat netlist of the block
+``navan_hash_SS.lib``             Timing model at SS, 0.63 V, 100 C (also TT and FF)
+``navan_hash.spef``               Parasitics of the top's own nets
+``hash_tile_SS.spef``             Parasitics of one tile (the same for every corner)
+``navan_hash_func.sdc``           Constraints of func, also shift and capture
+================================= ==============================================================
+
+Each timing model is written in an OpenROAD session of its own, from the
+routed parasitics and the functional constraints, with the tiles' own models
+inside. The inputs are left undriven for the model, so the arcs hold no
+driver of ours. The models cover func only. Shift and capture are timed on the
+netlists and SPEFs with the mode SDCs.
+
+The SDCs are the project's mode constraints as the final layout resolves them.
+Port delays count from a named reference register at the mean clock arrival
+(see *navan-hash interface*, section Functional port timing), and the written
+files name that register. The SPEFs of the two levels join at the tile pins.
+``scripts/spef_stitch.py`` writes them into one flat SPEF, which is how the
+project's own flat timing reads the block.
+
+
+Floorplan and layers
+--------------------
+
+The PHV enters on the west edge and leaves on the east, results leave on the
+north edge above each tile's column, and the test ports are on the south edge.
+Signals are routed on M1 to M7, and the abstract blocks M1 to M9 over the
+whole outline, so the chip routes nothing across the block. The block must
+not be mirrored or rotated, because the port edges follow the pipeline
+direction.
+
+
+Power
+-----
+
+VDD and VSS come only from bumps over the block. The block's grid assumes a
+50 um bump array in a checkerboard, VDD and VSS alternating, each bump a 20
+um pad on M9 over the block's M9 straps. The array is centred on the die
+between two bump columns and on a bump row, which puts the first VDD bump at
+(29.232, 28.300) um from the block's origin. The M9 straps run north to south
+every 10 um, 2.0 um wide, two of each net under every pad. The abstract gives
+these straps as the supply pins.
+
+The static IR budget is shared out between the levels: 0.4% for a tile below
+its M6 pins and 2.0% for the top from the bumps to the tile pins, within the
+3% of the specification at 1.25 times the peak power. A chip bump map with a
+coarser pitch or a different offset breaks that budget and needs a new IR run
+of the block.
+
+
+Clocks and resets
+-----------------
+
+``core_clk`` enters on the west edge and reaches the registers through the
+block's own tree, so its insertion delay is in the timing models. The
+neighbouring stages' port registers must see ``core_clk`` at the same arrival
+as the block's port registers, at every corner. ``test_clk`` runs only in test
+and is asynchronous to ``core_clk``. ``core_rst_n`` and ``test_rst_n`` are
+asynchronous at the ports and synchronized inside.
+
+``test_mode`` is static while the block runs. It must be low in mission mode,
+which also holds every scan enable low whatever the state of the test-control
+flops.

@@ -27,11 +27,17 @@ read_spef $::env(LEVEL_BUILD)/6_final.spef
 # Constraints
 # scan_en stays free, so that the view has the shift arcs too. The inputs
 # are left undriven, because write_timing_model would count the driver
-# into every arc.
+# into every arc. The SDC's port loads are left out as well: the model adds
+# a port's load to its pin capacitance, and the 5 fF that stands for the
+# top's wire then came on top of the real wire in the top's parasitics.
 set ::flow_scan_en_free 1
 set ::view_ports_undriven 1
 set ::clock_tree_built 1
+rename set_load sdc_set_load
+proc set_load {args} {}
 read_sdc constraints/hash_tile_func.sdc
+rename set_load {}
+rename sdc_set_load set_load
 
 write_timing_model -library_name hash_tile_$process -cell_name hash_tile \
     $::env(LEVEL_BUILD)/views/hash_tile_$process.lib

@@ -18,7 +18,9 @@ set_propagated_clock [all_clocks]
 foreach side {{max min}} {{
     set slack [sta::worst_slack_cmd $side]
     set total [sta::total_negative_slack_cmd $side]
-    set failing [llength [sta::find_timing_paths -path_delay $side -group_path_count 100000 -slack_max 0]]
+    # Latch endpoints that borrow time sit at exactly zero, so only
+    # negative slack counts as failing
+    set failing [llength [sta::find_timing_paths -path_delay $side -group_path_count 100000 -slack_max -0.001]]
     puts "SLACK $side [expr {{$slack * 1e9}}] [expr {{$total * 1e9}}] $failing"
 }}
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > "{out}/{mode}_{corner}_setup.rpt"

@@ -337,6 +337,83 @@ timing graph that each insertion changes. The step was changed to list the
 pins first (commit 40f9300) and the ECO started again from the same
 extraction, but it aborted at the same call, so the insertions were not the
 cause: the path ends are already unsafe to read right after
-``repair_timing -hold`` in this round. The step is still broken, and the top
-on the new views has no ECO, final database or sign-off yet.
+``repair_timing -hold`` in this round.
+
+The step now reads no path ends. It takes each tile input pin's own
+``slack_min`` and ``slack_max`` and runs ahead of the general hold repair, so
+that repair no longer puts hold cells at the S1 outputs for these paths
+(commit ebdf005). From the same extraction the round then ran through:
+
+.. code-block:: text
+
+   [INFO FLW-0091] Routed: setup -12.8 ps, hold -18.4 ps
+   [INFO FLW-0094] 263 result port drivers upsized
+   [INFO RSZ-0051] Resized 11 instances: 4 up, 0 up match, 0 down, 7 VT
+   [INFO FLW-0099] 440 tile inputs given a hold cell
+   [INFO RSZ-0032] Inserted 121 hold buffers.
+   [INFO FLW-0092] 1498 nets touched by the round, every signal net routed again
+
+By its estimate on the extraction the round met setup (0.0 ps) and hold
+(+5.1 ps). The new route of every net ended clean after 29 iterations in 77
+minutes on eight threads. Extracted in the final stage:
+
+===================== ================== =============
+Extracted top         Before the ECO     Final
+===================== ================== =============
+Setup WNS at SS       -12.8 ps           -11.9 ps
+Hold WNS at FF        -18.4 ps           +1.2 ps
+Slew misses at SS     66                 3
+Cell area             2,657 um2          2,700 um2
+Hold cell area        \-                 5.66%
+===================== ================== =============
+
+The one setup miss is again on the broadcast to tile 3, from
+``phv_s1[119]`` to ``u_tile_3/phv_data[503]``. The route before the ECO had
+it at -12.8 ps, the round repaired it to 0.0 ps, and the new route of every
+net gave it back. Its last stages have slews of 219 and 255 ps at the inputs
+of ``place10312`` and ``place10311``, with 70 to 84 ps of wire delay each.
+The three slew misses (328 ps at most) are new wires of the reroute too.
+
+Sign-off on the top built by make
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/navan_hash.toml -j 8 --record`` on this final top gave
+25 passes, DRC, LVS, equivalence, clocks (33 of 33), gate simulation (22 of
+22), coverage and mutants among them. IR drop now passes with the 2.0 um
+M8 and M9 straps (1.819% VDD, 1.664% VSS, against the top's 2.0%), and so
+does the levels check on the passing tile. Hold passes in every mode (+1.2
+ps at FF). The misses:
+
+.. code-block:: text
+
+   fail slew/func/SS: 3 pins over; worst u_delay_line.quarter[0].phv_d2[58]$_DFF_P_/D 0.3281 ns (at most 0.32), place10686/A 0.3239 ns (at most 0.32)
+   fail slew/func/TT: 1 pins over; worst u_delay_line.quarter[0].phv_d2[58]$_DFF_P_/D 0.32 ns (at most 0.32)
+   fail setup/func/SS: -0.01194 ns (at least 0), u_input_stage.quarter[3].phv_s1[119]$_DFF_P_/QN to u_tile_3/phv_data[503]; 1 of 11168 endpoints miss, by 0.01194 ns in all
+
+The ``ir`` and ``levels`` checks failed only on their pending rows, which
+no longer covered a miss and were removed.
+
+Flat timing and the tile views' pin loads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's own checks passed on this top but for flat timing, which read
+hold -11.3 ps at FF in func (64 endpoints) and -11.5 ps in shift and capture
+(50), all from S1 into tile 0's S2, and setup clean. The top on the tile
+views read +8.9 ps on the worst of these paths, into
+``u_tile_0/phv_data[90]``. The clock side of the two agrees within 4 ps. The
+data side does not, because the hold cell before the pin takes 33.2 ps in
+the top and 17.8 ps flat.
+
+The tile view gives that pin 5.84 fF, while the net behind it inside the
+tile is 0.26 fF of wire and one ``BUFx2`` input of 0.58 fF. The other 5 fF
+is the tile SDC's ``set_load 5 [all_inputs]``, which stands for the top's
+wire in the tile's own sign-off, and which ``write_timing_model`` adds to the
+pin capacitance. The top has its real wire in its own parasitics, so every
+one of the 4,184 tile inputs carried about six times its true load. That
+made the top's setup to the tiles pessimistic (flat timing has no setup miss
+where the top misses by 11.9 ps) and its hold there optimistic by up to
+about 20 ps. The tile views are now written with the SDC's port loads left
+out, which gives ``phv_data[90]`` 0.77 fF at SS (commit ccf663d). The top
+must be built again on those views, since its synthesis and every later
+stage read them.
 

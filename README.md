@@ -12,8 +12,9 @@ results six cycles later, and has staggered-shift scan on four 100 MHz phases.
 ![hash_tile routed, M3 to M6: the M6 supply straps across, the key bus and mask field wiring in the middle](runs/hash_tile_route.png)
 
 The design is described in [doc/plan.rst](doc/plan.rst), the ports and
-registers in [doc/interface.rst](doc/interface.rst), and the review of the plan
-in [doc/design_review.rst](doc/design_review.rst). The runs are in
+registers in [doc/interface.rst](doc/interface.rst), the review of the plan
+in [doc/design_review.rst](doc/design_review.rst), and the hand-off views in
+[doc/integration.rst](doc/integration.rst). The runs are in
 [runs/runs.rst](runs/runs.rst). For the tester, the chain and phase map is
 [doc/chain_map.rst](doc/chain_map.rst), written by
 `flow/navan_hash/chain_map.py` from the final top. The IR maps of the
@@ -23,67 +24,63 @@ functional and shift workloads at both levels are in `doc/ir`, drawn by
 ## Status
 
 The block is **not signed off**. The tile is: `signoff run` on the tile of
-commit cd80c61 (M5 straps at 2.7 um) gives SIGNOFF PASS. The top is not, and
-its last whole run was on the views of the tile before that change.
+commit cd80c61 gives SIGNOFF PASS. The top is not.
 
 The RTL is frozen at commit 788a95c: the RTL in `rtl/` has not changed since
 commit 46d2de7, and no run of the first full pass called for a change. Later
 changes to it go through the ECO flow.
 
-Both levels have been taken through every stage to GDS. The top was routed
-by the flow of commit 3d78ead on the tile views of commit 33dc58a, and its
-ECO and final stage ran with the scripts of commit 7ebc5ad. Its whole
-`signoff` run passes 24 checks (DRC, LVS, equivalence, clocks, gate
-simulation, coverage and mutants among them) and misses setup by 45.5 ps,
-slew at 62 pins, IR drop by 0.02% and the levels check, which reads the old
-tile's FAIL. The causes are in `runs/navan_hash_route.rst` and the misses in
-`signoff/pending`. The next run of the top takes the new tile views, M8 and
-M9 straps of 2.0 um, and an ECO round that gives the tile inputs their hold
-margin at the pins.
+Both levels have been taken through every stage to GDS by `make`. The top
+was built from an empty top folder on the views of the tile of commit
+cd80c61, by the flow of commit ebdf005 (its stages up to detailed routing
+are those of commit 1d98748). Its whole `signoff` run passes 25 checks
+(DRC, LVS, IR drop, equivalence, clocks, gate simulation, coverage and
+mutants among them) and misses setup by 11.9 ps at one endpoint and slew at
+three pins, both left by the ECO's reroute of every net. The project's own
+checks pass but for flat timing, which misses hold by 11.5 ps from S1 into
+tile 0. That miss comes from the tile views, which gave every tile input the
+tile SDC's 5 fF port load on top of its own capacitance. The views are now
+written without it (commit ccf663d), and the top has not yet been built on
+them. The causes are in `runs/navan_hash_route.rst` and the misses in
+`signoff/pending`.
 
 Figures below come from the tile of commit cd80c61 and the top described
-above. The project's own checks ran on the final top with the tile views it
-was built on (commit 33dc58a).
+above, and the project's own checks ran on that pair.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| 1.20 GHz (833 ps) at SS, 5% OCV, 25 ps uncertainty | tile +1.1 ps (signoff: setup passes in every mode and corner); top -45.5 ps at 4 endpoints | signoff runs |
-| Hold at FF, 8 ps uncertainty | tile +9.8 ps; top +5.9 ps (signoff: hold passes in every mode at both levels) | signoff runs |
-| Setup and hold clean in func, shift and capture | tile: yes (signoff slack, 45 of 45 items); top: setup misses in func only. Flat timing misses hold by 4.5 ps at FF from S1 into tile 0 and setup by 45.5 ps (open) | signoff runs, own check flat_timing |
+| 1.20 GHz (833 ps) at SS, 5% OCV, 25 ps uncertainty | tile +1.1 ps (signoff: setup passes in every mode and corner); top -11.9 ps at 1 endpoint | signoff runs |
+| Hold at FF, 8 ps uncertainty | tile +9.8 ps; top +1.2 ps (signoff: hold passes in every mode at both levels) | signoff runs |
+| Setup and hold clean in func, shift and capture | tile: yes (signoff slack, 45 of 45 items); top: setup misses in func only. Flat timing misses hold by 11.5 ps at FF from S1 into tile 0 (open), setup clean | signoff runs, own check flat_timing |
 | Latency at most 8 cycles, PHV aligned with results | 6 cycles | bench workload run |
 | Eight lookups a cycle | 8.000 | bench workload run |
-| Tile starting utilization 54% | 54.0% (core 109.566 x 55.080 um, outline 111.726 x 57.240 um), 58.3% final | hash_tile floorplan, own check utilization |
+| Tile starting utilization 54% | 54.0% (core 109.566 x 55.080 um, outline 111.726 x 57.240 um), 58.2% final | hash_tile floorplan, own check utilization |
 | SLVT at most 25% of cells per level | 0% at both levels (no SLVT in the Vt list) | own check slvt_share |
-| Hold buffers under 8% of cell area per level | tile 1.85%, top 4.97% | own check hold_buffers |
-| Adjacent shift phases at least 2.0 ns apart at the flops | 2.083 ns, phases 1 to 2 at SS, timed flat | own check phase_separation |
+| Hold buffers under 8% of cell area per level | tile 1.74%, top 5.66% | own check hold_buffers |
+| Adjacent shift phases at least 2.0 ns apart at the flops | 2.091 ns, phases 1 to 2 at SS, timed flat | own check phase_separation |
 | At most 48 chains, balanced within 10% | 48 chains of 779 to 784 flops (0.6%), 48 lockup latches, 9 flops outside the chains | own check chains |
 | Shift simulation through every chain on every phase | 48 chains of 784 bits on the four phases, 37,632 bits checked | own check scan_shift_sim |
-| Static IR drop at most 3% per rail at 1.25x peak power | tile 0.204% VDD and 0.222% VSS against its 0.4% share; top 2.022% VDD against its 2.0% share (miss) and 1.894% VSS; shift workload 0.60% VDD and 0.53% VSS at 1.25 times its 22.4 mW, both levels together | signoff ir, own check shift_ir |
+| Static IR drop at most 3% per rail at 1.25x peak power | tile 0.204% VDD and 0.222% VSS against its 0.4% share; top 1.819% VDD and 1.664% VSS against its 2.0% share; shift workload 0.50% VDD and 0.44% VSS at 1.25 times its 22.5 mW, both levels together | signoff ir, own check shift_ir |
 | No control output unknown after reset (four-state) | pass | own check four_state |
-| About 207,000 placed cells | 207,000 with taps: 188,256 in the eight tiles (8 x 23,532) and 18,744 at the top (16,039 and 2,705 taps) | tile final, top final |
+| About 207,000 placed cells | 207,384 with taps: 188,256 in the eight tiles (8 x 23,532) and 19,128 at the top (16,423 and 2,705 taps) | tile final, top final |
 
 ## Open items
 
-- The top on the new tile views, with M8 and M9 straps of 2.0 um (a trial on
-  the routed top read 1.85% against the 2.0% share) and the changed ECO
-  round, and then its whole `signoff` run. A build by `make` from an empty
-  top folder has reached a clean detailed route (setup -12.8 ps and hold
-  -18.4 ps extracted, before the ECO); its ECO aborts in the new hold step
-  for tile inputs, inside OpenSTA's `get_property` on a path end read right
-  after `repair_timing -hold`, and that step is still to be mended. Until then the misses of its last
-  run stand in `signoff/pending`: setup -45.5 ps, 62 slew misses at hold
-  cells, IR 2.02% and the levels check.
+- The top on the tile views without the 5 fF port load, and then its whole
+  `signoff` run and the own checks. On those views the top's setup into the
+  tiles and its hold at the tile inputs should read as flat timing does.
+- Setup -11.9 ps and three slew misses at the top, and hold -11.5 ps in flat
+  timing (`signoff/pending`). The ECO repairs on the extracted route and
+  then routes every net again, which moves the broadcast's setup by 12 to 23
+  ps; the round is to repair with margins that cover that move.
 - The ECO's detailed route on the routed top stopped twice with DRT-0206 on
   a west-edge port net when only the touched nets were routed again. The
-  round now routes every net again, which changes the timing it repaired;
-  the cause in the router was not found.
-- Flat timing across the hierarchy misses hold by 4.5 ps from S1 into tile
-  0 and setup by the top's own 45.5 ps (`signoff/pending`). It reads the two
-  levels' parasitics joined at every tile pin by `scripts/spef_stitch.py`;
-  read side by side, as before, the nets across a tile's edge had no wire
-  delay.
+  round now routes every net again; the cause in the router was not found.
 - The tile's flow report reads setup -1.9 ps on one `rst_n` path where
   sign-off reads +1.1 ps on its own extraction of the same layout.
+- One mutant survives at the top (`read_s1` without its reset) and one in
+  the tile (`cfg_read_s2` without its reset); no port shows either under the
+  interface's reset rules (`runs/verification.rst`).
 
 ## Using the repository
 
@@ -95,7 +92,7 @@ Verilator 5, Icarus Verilog, KLayout and Python 3.11.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command (run by `.ci/run`): `signoff run` lock, design, bench, coverage and mutants at both levels, the tile flow from a clean build through placement, `signoff run --early` on the placed tile and on the top's netlist, and the floorplan and scan check with its failing case |
-| `make` | Both levels from RTL to GDS and the tile's hand-off views, tile first |
+| `make` | Both levels from RTL to GDS and the hand-off views of both, tile first |
 | `make signoff` | Everything `make` builds, `signoff run` on both levels, and the project's own checks |
 | `make test-own-checks` | Each own check on its bad input in tests/cases, which must fail |
 | `make hash_tile-place`, `make navan_hash-place` | One level through placement |

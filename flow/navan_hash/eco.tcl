@@ -26,12 +26,20 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_sdc constraints/navan_hash_func.sdc
 stage_reports 5_5_eco_before
+
+# Margins of the round
+# Every net is routed again after the round. That moved the broadcast's
+# setup slack by 12 to 23 ps and hold by about 4 ps, and pushed three pins
+# a few ps over the slew limit, so the round repairs with room to spare.
+set eco_setup_margin 20
+set eco_slew_margin 10
+set eco_hold_margin 8
 set setup [worst_slack -max -corner slow]
 set hold [worst_slack -min -corner fast]
 utl::info FLW 91 [format "Routed: setup %.1f ps, hold %.1f ps" $setup $hold]
 
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {$setup < 0 || $hold < 0 || $electrical} {
+if {$setup < $eco_setup_margin || $hold < 0 || $electrical} {
     set block [ord::get_db_block]
 
     # Pins and places of every net before the round
@@ -84,11 +92,9 @@ if {$setup < 0 || $hold < 0 || $electrical} {
 
     # Repair
     global_route -start_incremental
-    if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
-        repair_design
-    }
-    if {$setup < 0} {
-        repair_timing -setup -repair_tns 100 -skip_buffer_removal
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+    if {$setup < $eco_setup_margin} {
+        repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
     }
     unset_dont_use $hold_cells
 
@@ -118,11 +124,11 @@ if {$setup < 0 || $hold < 0 || $electrical} {
     }
     utl::info FLW 99 "$tile_inputs tile inputs given a hold cell"
 
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
     set_dont_use $dont_use
 
     # Slew of the new cells
-    repair_design
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 
     # Only new and resized cells may move
     set kept {}

@@ -417,3 +417,26 @@ out, which gives ``phv_data[90]`` 0.77 fF at SS (commit ccf663d). The top
 must be built again on those views, since its synthesis and every later
 stage read them.
 
+ECO margins
+~~~~~~~~~~~
+
+The round had met setup and slew on the extracted route, and its reroute of
+every net lost them again. We ran it a second time on the same routed top
+and tile views, repairing setup to 20 ps, hold to 8 ps, and slew and
+capacitance to 10% under their limits (commit 704bce0). Setup repair could
+not reach 20 ps everywhere (``RSZ-0062``, 48 endpoints left under it), and
+the reroute took 28 iterations:
+
+===================== ================== ================== ==============
+Final top             Round of ebdf005   With margins       Change
+===================== ================== ================== ==============
+Setup WNS at SS       -11.9 ps           -2.2 ps            +9.7 ps
+Setup TNS             -12 ps             -3 ps              \-
+Hold WNS at FF        +1.2 ps            +1.8 ps            +0.6 ps
+Slew misses           3                  0                  \-
+===================== ================== ================== ==============
+
+The two endpoints left are again on the broadcast from ``phv_s1[119]`` and
+``phv_s1[121]`` to tile 3. These figures are the flow's own and no sign-off
+ran on this top, since its tile views carry the 5 fF fault above.
+

@@ -35,4 +35,5 @@ navan_hash   1d98748  detailed route  -12.8   \-      -18.4  \-       0     2,65
 navan_hash   1d98748  ECO             \-      \-      \-     \-       \-    \-           navan_hash_route.rst, aborted
 navan_hash   40f9300  ECO             \-      \-      \-     \-       \-    \-           navan_hash_route.rst, aborted again
 navan_hash   ebdf005  ECO, final      -11.9   -12     +1.2   \-       0     2,700 um2    navan_hash_route.rst, new tile views
+navan_hash   704bce0  ECO, final      -2.2    -3      +1.8   \-       0     2,706 um2    navan_hash_route.rst, ECO margins
 ============ ======== =============== ======= ======= ====== ======== ===== ============ ===========================

@@ -72,7 +72,9 @@ above, and the project's own checks ran on that pair.
 - Setup -11.9 ps and three slew misses at the top, and hold -11.5 ps in flat
   timing (`signoff/pending`). The ECO repairs on the extracted route and
   then routes every net again, which moves the broadcast's setup by 12 to 23
-  ps; the round is to repair with margins that cover that move.
+  ps. It now repairs with margins for that move (commit 704bce0), which on
+  the same routed top left setup at -2.2 ps, hold at +1.8 ps and no slew
+  miss by the flow's own figures.
 - The ECO's detailed route on the routed top stopped twice with DRT-0206 on
   a west-edge port net when only the touched nets were routed again. The
   round now routes every net again; the cause in the router was not found.

@@ -207,15 +207,14 @@ a run is still open, the miss stands in ``signoff/pending`` with its figure.
    * - 2
      - Capture-mode setup and hold of the scan enable flops in ``signoff``
        at the top, and in the flat timing check.
-     - ``signoff`` on the final top: setup and hold pass in capture at SS
-       and FF. Flat timing of the final top in capture: setup +778 ps at SS,
-       and hold misses by up to 4.5 ps at FF from S1 into tile 0, not at the
-       scan enable flops or the phase generator (+16.6 ps and more), so that
-       miss is the flat timing row of ``signoff/pending``.
+     - ``signoff`` on the final top (commit 704bce0): setup and hold pass in
+       capture at SS and FF. Flat timing of that top in capture: setup +773
+       ps at SS and hold +3 ps at FF. Its one miss is setup in func, on the
+       broadcast (``signoff/pending``).
    * - 3
      - The scan shift simulation through all 48 chains on all four phases,
        and the chain check of the flops outside chains.
-     - Pass on the final top and the tile views it was built on: 48 chains of 784
+     - Pass on the final top of commit 704bce0 and its tile: 48 chains of 784
        bits, 37,632 bits checked on all four phases. The chain check finds the
        nine test-control flops outside the chains and 48 lockup latches.
    * - 4
@@ -226,11 +225,10 @@ a run is still open, the miss stands in ``signoff/pending`` with its figure.
      - ``signoff`` IR at both levels with the bumps as feed points, and the
        IR maps of both workloads.
      - The tile passes at 0.20% against its 0.4% share, with M5 straps at
-       2.7 um. The final top reads 2.02% against its 2.0% (open, in
-       ``signoff/pending``), and 1.85% in a trial with M8 and M9 straps of
-       2.0 um. The shift workload reads 0.60% VDD and 0.53% VSS at 1.25 times
-       its 22.4 mW on the final top. The maps of both workloads are in
-       ``doc/ir``.
+       2.7 um. The final top of commit 704bce0, with M8 and M9 straps of
+       2.0 um, passes at 1.80% VDD and 1.64% VSS against its 2.0%. The shift
+       workload reads 0.50% VDD and 0.44% VSS at 1.25 times its 22.3 mW on
+       that top. The maps of both workloads are in ``doc/ir``.
    * - 6
      - Global-route overflow and the nets across each 10 um cut of the spine.
      - No overflow on the real tile views. The busiest cut is at the west

@@ -440,3 +440,84 @@ The two endpoints left are again on the broadcast from ``phv_s1[119]`` and
 ``phv_s1[121]`` to tile 3. These figures are the flow's own and no sign-off
 ran on this top, since its tile views carry the 5 fF fault above.
 
+Top on the corrected tile views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top was then built again by ``make navan_hash`` from an empty top
+folder, on the tile views without the port load, with the ECO margins
+above: the flow of commit 704bce0 on eight threads. Synthesis to global
+route took 35 minutes, detailed routing 73 (23 iterations) and the ECO's
+route 71 (23 iterations).
+
+===================== ========= ========= ======== ========== ===== ==========
+Stage                 WNS (ps)  TNS (ps)  Hold     Overflow   DRC   Cell area
+===================== ========= ========= ======== ========== ===== ==========
+Placement             +1.0      0         +1.1     \-         \-    2,242 um2
+Clock tree            0.0       0         -10.5    \-         \-    2,526 um2
+Test hold repair      \-        \-        +2.3     \-         \-    2,526 um2
+Global route          -9.9      -10       +4.4     0          \-    2,545 um2
+Detailed route        -44.9     -176      -12.1    \-         0     2,545 um2
+ECO, final            -29.4     -109      +4.5     \-         0     2,564 um2
+===================== ========= ========= ======== ========== ===== ==========
+
+With the lighter pins the top needed fewer hold cells: the ECO gave 84 tile
+inputs a hold cell (440 on the old views) and inserted 38 other hold
+buffers (121), and the final cell area is 136 um2 smaller. Global route had
+no overflow (M2 at 31%, M4 at 23%). Setup repair in the ECO could not reach
+its 20 ps margin everywhere (``RSZ-0062``, 40 endpoints left under it, none
+negative), and after the reroute of every net the top missed setup at 10
+endpoints, all on the broadcast from S1 to the delay line and to tiles 3 and
+7. On the worst path, ``phv_s1[39]`` to ``u_delay_line.quarter[1].phv_d2[39]``,
+the last buffer is a ``BUFx2`` that the new route left driving 34.9 fF at
+230 ps of slew:
+
+.. code-block:: text
+
+   Fanout  Cap   Slew  Delay   Time   Description
+     3    30.7  111.6   91.8 1092.1 ^ place10987/Y (BUFx5_ASAP7_75t_R)
+               219.8   67.4 1159.4 ^ place10986/A (BUFx5_ASAP7_75t_R)
+     1    14.7   64.8   93.4 1252.8 ^ place10986/Y (BUFx5_ASAP7_75t_R)
+                86.6   20.2 1273.0 ^ wire15328/A (BUFx2_ASAP7_75t_L)
+     3    34.9  230.5  102.9 1375.9 ^ wire15328/Y (BUFx2_ASAP7_75t_L)
+               269.1   51.6 1427.4 ^ u_delay_line.quarter[1].phv_d2[39]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+
+The broadcast's buffers are sized on the global route's estimate, which
+read -9.9 ps where the extracted route read -44.9 ps, and each full reroute
+moves these long nets again. Three rounds of the ECO on two builds have now
+ended 2 to 29 ps short on the same nets. The causes to remove are the
+estimate's gap on the broadcast and the reroute of every net, which stands
+in for an incremental route that stopped on DRT-0206.
+
+``signoff run signoff/navan_hash.toml -j 14 --record`` on this top (run in
+a second checkout of the same commit, where the limits' lock could not be
+compared; ``signoff run --only lock`` in this checkout passes) gave 26
+passes, DRC, LVS, IR (1.801% VDD, 1.639% VSS), equivalence, clocks, gate
+simulation, coverage and mutants among them, and hold in every mode (+2.8
+ps, capture at FF). Two checks are open:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.029365 ns (at least 0), u_input_stage.quarter[1].phv_s1[39]$_DFF_P_/QN to u_delay_line.quarter[1].phv_d2[39]$_DFF_P_/D; 10 of 11168 endpoints miss, by 0.1085 ns in all
+   fail slew/func/SS: 1 pins over; worst _3742_/Y 0.3278 ns (at most 0.32)
+
+Flat timing of this top (the project's own check, both levels' SPEFs joined
+at the tile pins) now passes hold in every mode and corner, +3 ps at worst
+(capture at FF), so the port load was the whole of the earlier gap. Setup in
+func at SS reads -57.0 ps at 26 endpoints, worse than the top's -29.4 ps,
+and the worst ones end in tile 3's S2. Flat, the tile's input buffer behind
+``u_tile_3/phv_data`` takes 88 ps on the 269 ps slew that ``wire15328``
+hands it:
+
+.. code-block:: text
+
+   Delay   Time   Description
+   122.3 1374.2 ^ wire15328/Y (BUFx2_ASAP7_75t_L)
+    88.2 1462.4 ^ u_tile_3/input1623/Y (BUFx2_ASAP7_75t_R)
+     0.1 1462.5 ^ u_tile_3/u_input.phv_s2[167]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+
+The tile view's setup and hold at an input are single values, taken at the
+sharp edge of an undriven port, so the top cannot see what a slow edge at a
+tile pin costs inside the tile. Slews at the tile inputs must therefore be
+held well under the 320 ps limit by the top, or the views must carry the
+slew dependence.
+

@@ -36,4 +36,7 @@ navan_hash   1d98748  ECO             \-      \-      \-     \-       \-    \-  
 navan_hash   40f9300  ECO             \-      \-      \-     \-       \-    \-           navan_hash_route.rst, aborted again
 navan_hash   ebdf005  ECO, final      -11.9   -12     +1.2   \-       0     2,700 um2    navan_hash_route.rst, new tile views
 navan_hash   704bce0  ECO, final      -2.2    -3      +1.8   \-       0     2,706 um2    navan_hash_route.rst, ECO margins
+navan_hash   704bce0  global route    -9.9    -10     +4.4   0        \-    2,545 um2    navan_hash_route.rst, corrected tile views
+navan_hash   704bce0  detailed route  -44.9   -176    -12.1  \-       0     2,545 um2    navan_hash_route.rst, corrected tile views
+navan_hash   704bce0  ECO, final      -29.4   -109    +4.5   \-       0     2,564 um2    navan_hash_route.rst, corrected tile views
 ============ ======== =============== ======= ======= ====== ======== ===== ============ ===========================

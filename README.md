@@ -31,53 +31,52 @@ commit 46d2de7, and no run of the first full pass called for a change. Later
 changes to it go through the ECO flow.
 
 Both levels have been taken through every stage to GDS by `make`. The top
-was built from an empty top folder on the views of the tile of commit
-cd80c61, by the flow of commit ebdf005 (its stages up to detailed routing
-are those of commit 1d98748). Its whole `signoff` run passes 25 checks
-(DRC, LVS, IR drop, equivalence, clocks, gate simulation, coverage and
-mutants among them) and misses setup by 11.9 ps at one endpoint and slew at
-three pins, both left by the ECO's reroute of every net. The project's own
-checks pass but for flat timing, which misses hold by 11.5 ps from S1 into
-tile 0. That miss comes from the tile views, which gave every tile input the
-tile SDC's 5 fF port load on top of its own capacitance. The views are now
-written without it (commit ccf663d), and the top has not yet been built on
-them. The causes are in `runs/navan_hash_route.rst` and the misses in
+was last built from an empty top folder by the flow of commit 704bce0, on
+the views of the tile of commit cd80c61 as that commit writes them (without
+the tile SDC's port load, which the views before commit ccf663d added to
+every input pin). Its whole `signoff` run passes 26 checks (DRC, LVS, IR
+drop, hold in every mode, equivalence, clocks, gate simulation, coverage and
+mutants among them) and misses setup by 29.4 ps at 10 endpoints of the
+broadcast and slew at one pin, both left by the ECO's reroute of every net.
+The causes are in `runs/navan_hash_route.rst` and the misses in
 `signoff/pending`.
 
-Figures below come from the tile of commit cd80c61 and the top described
-above, and the project's own checks ran on that pair.
+Figures below come from the tile of commit cd80c61 and the top of commit
+704bce0, and the project's own checks ran on that pair.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| 1.20 GHz (833 ps) at SS, 5% OCV, 25 ps uncertainty | tile +1.1 ps (signoff: setup passes in every mode and corner); top -11.9 ps at 1 endpoint | signoff runs |
-| Hold at FF, 8 ps uncertainty | tile +9.8 ps; top +1.2 ps (signoff: hold passes in every mode at both levels) | signoff runs |
-| Setup and hold clean in func, shift and capture | tile: yes (signoff slack, 45 of 45 items); top: setup misses in func only. Flat timing misses hold by 11.5 ps at FF from S1 into tile 0 (open), setup clean | signoff runs, own check flat_timing |
+| 1.20 GHz (833 ps) at SS, 5% OCV, 25 ps uncertainty | tile +1.1 ps (signoff: setup passes in every mode and corner); top -29.4 ps at 10 endpoints | signoff runs |
+| Hold at FF, 8 ps uncertainty | tile +9.8 ps; top +2.8 ps (signoff: hold passes in every mode at both levels) | signoff runs |
+| Setup and hold clean in func, shift and capture | tile: yes (signoff slack, 45 of 45 items); top: setup misses in func only. Flat timing passes hold in every mode and misses setup by 57.0 ps at SS into tile 3's S2 (open) | signoff runs, own check flat_timing |
 | Latency at most 8 cycles, PHV aligned with results | 6 cycles | bench workload run |
 | Eight lookups a cycle | 8.000 | bench workload run |
 | Tile starting utilization 54% | 54.0% (core 109.566 x 55.080 um, outline 111.726 x 57.240 um), 58.2% final | hash_tile floorplan, own check utilization |
 | SLVT at most 25% of cells per level | 0% at both levels (no SLVT in the Vt list) | own check slvt_share |
-| Hold buffers under 8% of cell area per level | tile 1.74%, top 5.66% | own check hold_buffers |
-| Adjacent shift phases at least 2.0 ns apart at the flops | 2.091 ns, phases 1 to 2 at SS, timed flat | own check phase_separation |
+| Hold buffers under 8% of cell area per level | tile 1.74%, top 5.26% | own check hold_buffers |
+| Adjacent shift phases at least 2.0 ns apart at the flops | 2.070 ns, phases 1 to 2 at SS, timed flat | own check phase_separation |
 | At most 48 chains, balanced within 10% | 48 chains of 779 to 784 flops (0.6%), 48 lockup latches, 9 flops outside the chains | own check chains |
 | Shift simulation through every chain on every phase | 48 chains of 784 bits on the four phases, 37,632 bits checked | own check scan_shift_sim |
-| Static IR drop at most 3% per rail at 1.25x peak power | tile 0.204% VDD and 0.222% VSS against its 0.4% share; top 1.819% VDD and 1.664% VSS against its 2.0% share; shift workload 0.50% VDD and 0.44% VSS at 1.25 times its 22.5 mW, both levels together | signoff ir, own check shift_ir |
+| Static IR drop at most 3% per rail at 1.25x peak power | tile 0.204% VDD and 0.222% VSS against its 0.4% share; top 1.801% VDD and 1.639% VSS against its 2.0% share; shift workload 0.50% VDD and 0.44% VSS at 1.25 times its 22.3 mW, both levels together | signoff ir, own check shift_ir |
 | No control output unknown after reset (four-state) | pass | own check four_state |
-| About 207,000 placed cells | 207,384 with taps: 188,256 in the eight tiles (8 x 23,532) and 19,128 at the top (16,423 and 2,705 taps) | tile final, top final |
+| About 207,000 placed cells | 207,262 with taps: 188,256 in the eight tiles (8 x 23,532) and 19,006 at the top (16,301 and 2,705 taps) | tile final, top final |
 
 ## Open items
 
-- The top on the tile views without the 5 fF port load, and then its whole
-  `signoff` run and the own checks. On those views the top's setup into the
-  tiles and its hold at the tile inputs should read as flat timing does.
-- Setup -11.9 ps and three slew misses at the top, and hold -11.5 ps in flat
-  timing (`signoff/pending`). The ECO repairs on the extracted route and
-  then routes every net again, which moves the broadcast's setup by 12 to 23
-  ps. It now repairs with margins for that move (commit 704bce0), which on
-  the same routed top left setup at -2.2 ps, hold at +1.8 ps and no slew
-  miss by the flow's own figures.
+- Setup -29.4 ps at 10 endpoints and one slew miss at the top
+  (`signoff/pending`). The broadcast's buffers are sized on the global
+  route's estimate, which reads about 35 ps better than extraction on these
+  nets, and the ECO repairs on the extracted route and then routes every net
+  again, which moves them by tens of ps. With margins for that move the
+  round ended at -2.2 ps on one build and -29.4 ps on the next.
+- Flat timing misses setup by 57.0 ps at 26 endpoints, the broadcast into
+  tiles 3 and 7, where a 269 ps slew at the tile pin costs the tile's input
+  buffer 88 ps. The tile views give each input one setup and hold value at
+  a sharp edge, so the top's own timing does not show it.
 - The ECO's detailed route on the routed top stopped twice with DRT-0206 on
   a west-edge port net when only the touched nets were routed again. The
-  round now routes every net again; the cause in the router was not found.
+  round therefore routes every net again; the cause in the router was not
+  found.
 - The tile's flow report reads setup -1.9 ps on one `rst_n` path where
   sign-off reads +1.1 ps on its own extraction of the same layout.
 - One mutant survives at the top (`read_s1` without its reset) and one in

@@ -97,9 +97,12 @@ Verilator 5, Icarus Verilog, KLayout and Python 3.11.
 | `make signoff` | Everything `make` builds, `signoff run` on both levels, and the project's own checks |
 | `make test-own-checks` | Each own check on its bad input in tests/cases, which must fail |
 | `make hash_tile-place`, `make navan_hash-place` | One level through placement |
+| `make hash_tile-views`, `make navan_hash-views` | A level's hand-off views (doc/integration.rst) |
 | `scripts/four_state.sh` | Four-state reset simulation in Icarus |
 
 `build/` holds every result. Each stage is redone when the content of its
 inputs changes, so a fresh checkout rebuilds only what changed. Both levels
 run on eight threads. The tile's flow takes about 2 hours 10 minutes from a
 clean build, 77 minutes of it in detailed routing and 43 in the ECO's route.
+The top's takes about 3 hours on the tile's views: 35 minutes to global
+route, 73 in detailed routing and 71 in the ECO's route.

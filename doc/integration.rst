@@ -33,7 +33,12 @@ File                              Contents
 Each timing model is written in an OpenROAD session of its own, from the
 routed parasitics and the functional constraints, with the tiles' own models
 inside. The inputs are left undriven for the model, so the arcs hold no
-driver of ours. The models cover func only. Shift and capture are timed on the
+driver of ours. Setup and hold at each data input are tables of the slew at
+the pin (5 to 320 ps). A model takes one slew at every input, so we write
+one for each slew and ``flow/common/merge_views.py`` joins them. The input
+buffers behind the pins are about 50 ps slower at SS at 250 ps than at a
+sharp edge, which a single value at a sharp edge would hide. The tile's
+models are made the same way. The models cover func only. Shift and capture are timed on the
 netlists and SPEFs with the mode SDCs.
 
 The SDCs are the project's mode constraints as the final layout resolves them.

@@ -91,12 +91,19 @@ $(TILE)/6_final.gds: $(TILE)/6_final.def $(TILE)/klayout.lyt
 	! grep -q "ERROR" $(TILE)/logs/6_final_gds.log
 
 # Views for the top, each timing view in a session of its own
+# Input slews of the timing models of both levels, in ps, up to the
+# Liberty limit of 320
+VIEW_SLEWS := 5 25 50 100 200 320
+
 $(addprefix $(TILE_VIEWS)/,hash_tile_SS.lib hash_tile_TT.lib hash_tile_FF.lib) &: $(TILE)/6_final.spef \
-		flow/hash_tile/views.tcl $(TILE_SETTINGS) constraints/hash_tile_func.sdc
+		flow/hash_tile/views.tcl flow/common/merge_views.py $(TILE_SETTINGS) constraints/hash_tile_func.sdc
 	@mkdir -p $(TILE_VIEWS)
 	for corner in SS TT FF; do \
-		LEVEL_BUILD=$(TILE) VIEW_CORNER=$$corner $(OPENROAD) -log $(TILE)/logs/6_view_$$corner.log flow/hash_tile/views.tcl > /dev/null \
+		LEVEL_BUILD=$(TILE) VIEW_CORNER=$$corner VIEW_SLEWS="$(VIEW_SLEWS)" $(OPENROAD) -log $(TILE)/logs/6_view_$$corner.log \
+			flow/hash_tile/views.tcl > /dev/null \
 			|| { grep -E "ERROR|Error" $(TILE)/logs/6_view_$$corner.log | tail -5; exit 1; }; \
+		$(PYTHON) flow/common/merge_views.py --out $(TILE_VIEWS)/hash_tile_$$corner.lib \
+			$(foreach slew,$(VIEW_SLEWS),$(slew)=$(TILE)/view_slews/hash_tile_$${corner}_$(slew).lib); \
 	done
 
 $(TILE_VIEWS)/hash_tile.lef $(TILE_VIEWS)/hash_tile.v &: $(TILE)/6_final.odb flow/hash_tile/abstract.tcl

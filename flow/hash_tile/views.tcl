@@ -39,8 +39,18 @@ read_sdc constraints/hash_tile_func.sdc
 rename set_load {}
 rename sdc_set_load set_load
 
-write_timing_model -library_name hash_tile_$process -cell_name hash_tile \
-    $::env(LEVEL_BUILD)/views/hash_tile_$process.lib
+# One model for each slew at the data pins
+# A model takes one slew at every input, and the input buffers of the tile
+# are 50 ps slower at 250 ps than at a sharp edge. merge_views.py joins the
+# models into checks that follow the slew at the pin.
+set data_inputs [delete_from_list [all_inputs] [get_ports clk]]
+file mkdir $::env(LEVEL_BUILD)/view_slews
+foreach slew $::env(VIEW_SLEWS) {
+    set_input_transition $slew $data_inputs
+    write_timing_model -library_name hash_tile_$process -cell_name hash_tile \
+        $::env(LEVEL_BUILD)/view_slews/hash_tile_${process}_$slew.lib
+}
+set_input_transition 0 $data_inputs
 
 # Clock figures of the corner, with the 5% derates taken out
 set arrivals {}

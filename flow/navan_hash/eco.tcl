@@ -8,7 +8,16 @@ source flow/navan_hash/reports.tcl
 set build $::env(LEVEL_BUILD)
 set reports $build/reports
 
-read_db $build/5_4_route.odb
+# The first round repairs the routed top and the second, if needed, the
+# first one's result, each on its own extraction
+if {![info exists eco_input]} {
+    set eco_input 5_4_route
+    set eco_output 5_5_eco
+    set eco_setup_trigger 20
+    set eco_route_every_net 1
+}
+
+read_db $build/$eco_input.odb
 read_asap7_corners
 foreach {corner process} {slow SS fast FF} {
     read_liberty -corner $corner $::env(HASH_TILE_VIEWS)/hash_tile_$process.lib
@@ -21,16 +30,16 @@ set_dont_use $dont_use
 # The SDC follows them, so that the port budgets count from the routed
 # clock arrivals.
 foreach corner {slow fast} {
-    read_spef -corner $corner $build/5_4_route.spef
+    read_spef -corner $corner $build/$eco_input.spef
 }
 set ::clock_tree_built 1
 read_sdc constraints/navan_hash_func.sdc
-stage_reports 5_5_eco_before
+stage_reports ${eco_output}_before
 
 # Margins of the round
-# Every net is routed again after the round. That moved the broadcast's
-# setup slack by 12 to 23 ps and hold by about 4 ps, and pushed three pins
-# a few ps over the slew limit, so the round repairs with room to spare.
+# The first round routes every net again, which once moved the broadcast's
+# setup slack by 12 to 23 ps and hold by about 4 ps, so the round repairs
+# with room to spare.
 set eco_setup_margin 20
 set eco_slew_margin 10
 set eco_hold_margin 8
@@ -39,7 +48,7 @@ set hold [worst_slack -min -corner fast]
 utl::info FLW 91 [format "Routed: setup %.1f ps, hold %.1f ps" $setup $hold]
 
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {$setup < $eco_setup_margin || $hold < 0 || $electrical} {
+if {$setup < $eco_setup_trigger || $hold < 0 || $electrical} {
     set block [ord::get_db_block]
 
     # Pins and places of every net before the round
@@ -89,6 +98,23 @@ if {$setup < $eco_setup_margin || $hold < 0 || $electrical} {
         }
     }
     utl::info FLW 94 "$upsized result port drivers upsized"
+
+    # Input ports
+    # An incremental route of a changed net at a west-edge input pin stopped
+    # twice with DRT-0206 (phv_in_data[44] 1 pin not visited), so input port
+    # nets and the cells on them are left as they are.
+    set held_ports 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+        set net [$bterm getNet]
+        if {[$net getSigType] ne "SIGNAL"} continue
+        $net setDoNotTouch 1
+        foreach iterm [$net getITerms] {
+            [$iterm getInst] setDoNotTouch 1
+        }
+        incr held_ports
+    }
+    utl::info FLW 95 "$held_ports input port nets held"
 
     # Repair
     global_route -start_incremental
@@ -145,31 +171,34 @@ if {$setup < $eco_setup_margin || $hold < 0 || $electrical} {
         $inst setPlacementStatus PLACED
     }
 
-    # Nets whose pins changed get new guides. Every signal net then loses
-    # its wires and the router starts afresh from the guides: an incremental
-    # route of only the touched nets stopped twice with DRT-0206 on port
-    # nets at the west edge (phv_in_data[44] the second time).
+    # Nets whose pins changed get new guides. The first round then removes
+    # the wires of every signal net and routes the top again from the
+    # guides, since an incremental route of only the touched nets stopped
+    # three times with DRT-0206 (phv_in_data[44] 1 pin not visited, and
+    # again with the input port nets held). The second round, which touches
+    # few nets, routes only those.
     set touched 0
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
         set name [$net getName]
-        if {!([dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net])} {
+        set changed [expr {!([dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net])}]
+        if {$changed} {
             incr touched
         }
-        if {[$net getWire] ne "NULL"} {
+        if {($changed || $eco_route_every_net) && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    utl::info FLW 92 "$touched nets touched by the round, every signal net routed again"
-    global_route -end_incremental -congestion_report_file $reports/5_5_eco_congestion.rpt
-    detailed_route -output_drc $reports/5_5_eco_drc.rpt -verbose 1
+    utl::info FLW 92 "$touched nets touched by the round, every signal net routed again: $eco_route_every_net"
+    global_route -end_incremental -resistance_aware -congestion_report_file $reports/${eco_output}_congestion.rpt
+    detailed_route -output_drc $reports/${eco_output}_drc.rpt -verbose 1
     if {![design_is_routed]} {
         utl::error FLW 97 "The ECO left nets unrouted"
     }
     set violations [detailed_route_num_drvs]
     if {$violations} {
-        write_db $build/5_5_eco_violations.odb
-        utl::error FLW 93 "$violations routing violations after the ECO, see $reports/5_5_eco_drc.rpt"
+        write_db $build/${eco_output}_violations.odb
+        utl::error FLW 93 "$violations routing violations after the ECO, see $reports/${eco_output}_drc.rpt"
     }
     global_connect
     check_placement -verbose
@@ -191,4 +220,4 @@ foreach net [$block getNets] {
 utl::info FLW 98 "$renamed nets renamed apart from ports and instances"
 
 # The final stage extracts and reports the repaired database
-write_db $build/5_5_eco.odb
+write_db $build/$eco_output.odb

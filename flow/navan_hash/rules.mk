@@ -76,7 +76,7 @@ $(TOP)/stamps/$(1): FORCE $(3) $(4)
 
 $(TOP)/$(1).odb: $(2) $(TOP)/stamps/$(1)
 	@mkdir -p $(TOP)/logs $(TOP)/reports
-	LEVEL_BUILD=$(TOP) HASH_TILE_VIEWS=$$(HASH_TILE_VIEWS) HASH_TILE_CHAINS=$$(HASH_TILE_CHAINS) $$(TOP_OPENROAD) -log $(TOP)/logs/$(1).log $(3) > /dev/null \
+	LEVEL_BUILD=$(TOP) HASH_TILE_VIEWS=$$(HASH_TILE_VIEWS) HASH_TILE_CHAINS=$$(HASH_TILE_CHAINS) $$(TOP_OPENROAD) -log $(TOP)/logs/$(1).log $(3) > $(TOP)/logs/$(1).out \
 		|| { grep -E "ERROR|Error" $(TOP)/logs/$(1).log | tail -5; exit 1; }
 endef
 
@@ -99,7 +99,12 @@ $(TOP)/5_4_route.spef: $(TOP)/5_4_route.odb $(TOP)/stamps/extract
 		|| { grep -E "ERROR|Error" $(TOP)/logs/5_4_route_extract.log | tail -5; exit 1; }
 
 $(eval $(call top_stage,5_5_eco,$(TOP)/5_4_route.spef,flow/navan_hash/eco.tcl,$(TOP_SETTINGS) $(TOP_SDC) $(TOP_TILE) flow/navan_hash/reports.tcl flow/navan_hash/wire_rc.tcl))
-$(eval $(call top_stage,6_final,$(TOP)/5_5_eco.odb,flow/navan_hash/final.tcl,$(TOP_SETTINGS) $(TOP_SDC) $(TOP_TILE) flow/navan_hash/reports.tcl))
+$(TOP)/5_5_eco.spef: $(TOP)/5_5_eco.odb $(TOP)/stamps/extract
+	LEVEL_BUILD=$(TOP) EXTRACT_STAGE=5_5_eco $(TOP_OPENROAD) -log $(TOP)/logs/5_5_eco_extract.log flow/navan_hash/extract.tcl > /dev/null \
+		|| { grep -E "ERROR|Error" $(TOP)/logs/5_5_eco_extract.log | tail -5; exit 1; }
+
+$(eval $(call top_stage,5_6_eco,$(TOP)/5_5_eco.spef,flow/navan_hash/eco_second.tcl,flow/navan_hash/eco.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_TILE) flow/navan_hash/reports.tcl flow/navan_hash/wire_rc.tcl))
+$(eval $(call top_stage,6_final,$(TOP)/5_6_eco.odb,flow/navan_hash/final.tcl,$(TOP_SETTINGS) $(TOP_SDC) $(TOP_TILE) flow/navan_hash/reports.tcl))
 
 # GDS
 # KLayout streams the final DEF with the platform's layer map and keeps
@@ -130,12 +135,14 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def $(HASH_TILE_GDS)
 # final layout. The SPEF holds the top's own nets; the tiles' are in the
 # tile views.
 $(addprefix $(TOP_VIEWS)/,navan_hash_SS.lib navan_hash_TT.lib navan_hash_FF.lib) &: $(TOP)/6_final.odb \
-		flow/navan_hash/views.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_TILE)
+		flow/navan_hash/views.tcl flow/common/merge_views.py $(TOP_SETTINGS) $(TOP_SDC) $(TOP_TILE)
 	@mkdir -p $(TOP_VIEWS)
 	for corner in SS TT FF; do \
-		LEVEL_BUILD=$(TOP) HASH_TILE_VIEWS=$(HASH_TILE_VIEWS) VIEW_CORNER=$$corner $(TOP_OPENROAD) \
+		LEVEL_BUILD=$(TOP) HASH_TILE_VIEWS=$(HASH_TILE_VIEWS) VIEW_CORNER=$$corner VIEW_SLEWS="$(VIEW_SLEWS)" $(TOP_OPENROAD) \
 			-log $(TOP)/logs/6_view_$$corner.log flow/navan_hash/views.tcl > /dev/null \
 			|| { grep -E "ERROR|Error" $(TOP)/logs/6_view_$$corner.log | tail -5; exit 1; }; \
+		$(PYTHON) flow/common/merge_views.py --out $(TOP_VIEWS)/navan_hash_$$corner.lib \
+			$(foreach slew,$(VIEW_SLEWS),$(slew)=$(TOP)/view_slews/navan_hash_$${corner}_$(slew).lib); \
 	done
 
 $(TOP_VIEWS)/navan_hash_%.sdc: $(TOP)/6_final.odb flow/navan_hash/mode_sdc.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_TILE)

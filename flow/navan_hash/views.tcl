@@ -35,5 +35,12 @@ read_sdc constraints/navan_hash_func.sdc
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
-write_timing_model -library_name navan_hash_$process -cell_name navan_hash \
-    $build/views/navan_hash_$process.lib
+# One model for each slew at the data inputs, joined by merge_views.py into
+# checks that follow the slew at the pin
+set data_inputs [delete_from_list [all_inputs] [get_ports {core_clk test_clk}]]
+file mkdir $build/view_slews
+foreach slew $::env(VIEW_SLEWS) {
+    set_input_transition $slew $data_inputs
+    write_timing_model -library_name navan_hash_$process -cell_name navan_hash \
+        $build/view_slews/navan_hash_${process}_$slew.lib
+}

@@ -521,3 +521,161 @@ tile pin costs inside the tile. Slews at the tile inputs must therefore be
 held well under the 320 ps limit by the top, or the views must carry the
 slew dependence.
 
+
+Views tabled by input slew
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels' timing views now give setup and hold at each data input as a
+table of the slew at the pin. Each corner's model is written at 5, 25, 50,
+100, 200 and 320 ps and the six are joined by ``flow/common/merge_views.py``.
+For ``phv_data[90]`` of the tile at SS, setup grows from -148.9 ps at 5 ps
+to -106.8 ps at 200 ps, so a slow edge at a tile pin now costs the top what
+it costs inside the tile. The top was built again from synthesis on these
+views by the flow of commit 1d85ca7, eight threads.
+
+===================== ========= ========= ======== ========== ===== ==========
+Stage                 WNS (ps)  TNS (ps)  Hold     Overflow   DRC   Cell area
+===================== ========= ========= ======== ========== ===== ==========
+Placement             +0.8      0         +1.1     \-         \-    2,257 um2
+Clock tree            0.0       0         +4.8     \-         \-    2,519 um2
+Global route          -3.1      -3        -1.9     0          \-    2,536 um2
+Detailed route        -33.2     -385      -9.5     \-         0     2,536 um2
+===================== ========= ========= ======== ========== ===== ==========
+
+Synthesis to global route took 9 minutes and detailed routing 67 (0
+violations). Global route had no overflow (M2 at 29%, M4 at 22%, M6 at
+25%). The gap between the global route's estimate and the extraction is
+30 ps on the broadcast, about as before.
+
+An incremental ECO route
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's route of every net moves the broadcast by tens of ps, so we tried
+again to route only the touched nets, with the input port nets and their
+buffers held (``setDoNotTouch``), since the earlier stops were at a west
+input pin, and with resistance-aware guides for the touched nets.
+
+On the routed top of commit 704bce0 with the new tile views (six threads,
+scratch folder), the round touched 849 nets and the incremental route ended
+clean after five iterations in 71 minutes (4,490 violations after the
+first). Its database was not written: the script was edited while the run
+was reading it, and the Tcl reader stopped on the changed text after the
+route.
+
+On the new top (eight threads, the flow's own stage) the round touched 1,450
+nets (321 tile inputs given a hold cell, 138 hold buffers, 255 result port
+drivers upsized), and the route stopped again after about an hour:
+
+.. code-block:: text
+
+   [INFO DRT-0180] Post processing.
+   [ERROR DRT-0206] checkConnectivity error.
+
+Its standard output, which names the net, was not kept. The top's stages now
+write it to ``logs/STAGE.out``. The first ECO round therefore routes every
+net again, as before, and a second round on its own extraction repairs what
+that route leaves, routing only the nets it touches.
+
+The first round, on the routed top's extraction (setup -33.2 ps, hold -9.5
+ps, 30 slew misses), upsized 255 result port drivers, buffered 21 slew
+misses, resized 64 cells and cloned 2 for setup, gave 321 tile inputs a hold
+cell and inserted 138 other hold buffers, and by its estimate met setup and
+hold. Its route of every net took 70 minutes on eight threads. Extracted,
+the result was far worse than before the round:
+
+===================== ========= ========= ======== ========== ===== ==========
+Stage                 WNS (ps)  TNS (ps)  Hold     Overflow   DRC   Cell area
+===================== ========= ========= ======== ========== ===== ==========
+Detailed route        -33.2     -385      -9.5     \-         0     2,536 um2
+First ECO round       -94.0     -1,378    +1.2     \-         0     see below
+===================== ========= ========= ======== ========== ===== ==========
+
+The worst path shows why. The round's general hold repair put hold buffers
+(``HB2xp67``) on S1 outputs, ahead of the broadcast's fork, where each
+delays the delay line's branch and both tiles' branches by 95 ps. The
+repair does not insert where setup would fail, so on the round's own
+estimate the path had room for it, and the route of every net took that
+room away (none of these buffers is in the routed database before the
+round):
+
+.. code-block:: text
+
+   Cap   Slew  Delay   Time   Description
+    3.7  52.2   78.9  733.6 v u_input_stage.quarter[1].phv_s1[13]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+    3.7  68.9   95.3  829.4 v hold15513/Y (HB2xp67_ASAP7_75t_R)
+   40.8 145.1   89.9 1036.5 ^ place10705/Y (BUFx5_ASAP7_75t_R)
+   35.8 238.0   90.0 1382.2 ^ wire15050/Y (BUFx2_ASAP7_75t_L)
+  312.2  74.7 1456.8 ^ u_delay_line.quarter[1].phv_d2[13]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+
+The second round, with no margin for a reroute since it routes only what it
+touches, resized 89 cells, buffered 11 slew misses, gave 4 tile inputs a
+hold cell and inserted 3 hold buffers, touching 166 nets. It cannot take out
+the hold buffer, because setup repair keeps every buffer.
+
+Its route of the touched nets ended clean after five iterations in about 45
+minutes, without DRT-0206. Extracted in the final stage, the top then missed
+setup by 55.9 ps, against about 0 ps on the round's own estimate:
+
+===================== ========= ========= ======== ========== ===== ==========
+Stage                 WNS (ps)  TNS (ps)  Hold     Overflow   DRC   Cell area
+===================== ========= ========= ======== ========== ===== ==========
+Second ECO round      -55.9     -282      +3.0     \-         0     2,577 um2
+===================== ========= ========= ======== ========== ===== ==========
+
+The final top has no slew miss and 16,503 cells. The worst paths all start
+at a few S1 bits (``phv_s1[74]``, ``phv_s1[109]`` of quarter 3) and end in
+tiles 3 and 7 and the delay line. One input path, ``phv_in_valid`` to S1,
+misses by 10.6 ps, since the round held the input port nets and their
+buffers. On the worst path the broadcast runs through ten buffers, most of
+them ``BUFx2`` to ``BUFx5`` of about 50 ps each, left by the repairs of
+placement and global route:
+
+.. code-block:: text
+
+   Cap   Slew  Delay   Time   Description
+   15.0  72.6   96.4  759.0 v u_input_stage.quarter[3].phv_s1[74]$_DFF_P_/QN (SDFHx4_ASAP7_75t_R)
+    2.6  19.5   54.3  831.0 v place11692/Y (BUFx3_ASAP7_75t_R)
+   27.7  99.6   51.3  894.6 ^ place9325/Y (BUFx5_ASAP7_75t_R)
+   23.2 154.2   79.2 1119.6 ^ wire15534/Y (BUFx2_ASAP7_75t_L)
+   31.8  42.3   63.8 1350.9 ^ wire12024/Y (BUFx16f_ASAP7_75t_R)
+    1.2  18.0   50.9 1428.7 ^ place9321/Y (BUFx2_ASAP7_75t_R)
+                         1428.9 ^ u_tile_7/phv_data[458] (hash_tile)
+
+Why the ECO's estimate is optimistic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both rounds read the extraction with ``read_spef`` and repair without an
+``estimate_parasitics`` call, and the log says what the resizer then does
+with a net that it changes:
+
+.. code-block:: text
+
+   [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+So every net that a round buffers, resizes or splits is timed with no wire
+at all until the next extraction, while the nets it leaves keep their
+extracted parasitics. This fits every round so far: each met its margin on
+its own estimate and missed by 30 to 60 ps once extracted, whether it
+routed every net or only the touched ones. The touched nets need the global
+route's estimate instead. Calling ``estimate_parasitics -global_routing``
+ahead of ``read_spef``, so that a changed net falls back to it, may do
+that, but it has not been tried. The broadcast also needs a designed buffer
+tree in place of the chains of small repair buffers, or the spine
+retiming stage that the plan keeps in reserve.
+
+``signoff run signoff/navan_hash.toml -j 8 --record`` on this top passed 27
+checks, DRC, LVS, IR (1.79% VDD, 1.65% VSS), routing, clocks, equivalence,
+gate simulation, coverage and mutants among them, with hold passing in
+every mode (+3.0 ps at FF). Slack is open on setup in func at SS:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.055922 ns (at least 0), u_input_stage.quarter[3].phv_s1[74]$_DFF_P_/QN to u_tile_7/phv_data[458]; 14 of 11168 endpoints miss, by 0.2802 ns in all
+
+Electrical failed only on the pending row of the previous top's slew miss,
+which no pin breaks now, and the row is removed. Of the project's own
+checks, flat timing fails with setup at -62 ps in func at SS (17
+endpoints) and hold at +3 ps, within 6 ps of the top's own figure where it
+was 28 ps apart on the scalar views. Utilization, SLVT share, hold buffers
+(top 5.67%), phase separation (2.056 ns), chains, the scan shift simulation,
+shift IR (0.50% VDD, 0.44% VSS) and the four-state simulation pass.

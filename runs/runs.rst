@@ -39,4 +39,8 @@ navan_hash   704bce0  ECO, final      -2.2    -3      +1.8   \-       0     2,70
 navan_hash   704bce0  global route    -9.9    -10     +4.4   0        \-    2,545 um2    navan_hash_route.rst, corrected tile views
 navan_hash   704bce0  detailed route  -44.9   -176    -12.1  \-       0     2,545 um2    navan_hash_route.rst, corrected tile views
 navan_hash   704bce0  ECO, final      -29.4   -109    +4.5   \-       0     2,564 um2    navan_hash_route.rst, corrected tile views
+navan_hash   1d85ca7  global route    -3.1    -3      -1.9   0        \-    2,536 um2    navan_hash_route.rst, views tabled by slew
+navan_hash   1d85ca7  detailed route  -33.2   -385    -9.5   \-       0     2,536 um2    navan_hash_route.rst, views tabled by slew
+navan_hash   1d85ca7  first ECO round -94.0   -1,378  +1.2   \-       0     \-           navan_hash_route.rst, views tabled by slew
+navan_hash   1d85ca7  ECO, final      -55.9   -282    +3.0   \-       0     2,577 um2    navan_hash_route.rst, second ECO round
 ============ ======== =============== ======= ======= ====== ======== ===== ============ ===========================

@@ -31,52 +31,53 @@ commit 46d2de7, and no run of the first full pass called for a change. Later
 changes to it go through the ECO flow.
 
 Both levels have been taken through every stage to GDS by `make`. The top
-was last built from an empty top folder by the flow of commit 704bce0, on
-the views of the tile of commit cd80c61 as that commit writes them (without
-the tile SDC's port load, which the views before commit ccf663d added to
-every input pin). Its whole `signoff` run passes 26 checks (DRC, LVS, IR
-drop, hold in every mode, equivalence, clocks, gate simulation, coverage and
-mutants among them) and misses setup by 29.4 ps at 10 endpoints of the
-broadcast and slew at one pin, both left by the ECO's reroute of every net.
-The causes are in `runs/navan_hash_route.rst` and the misses in
-`signoff/pending`.
+was last built from synthesis by the flow of commit 1d85ca7, on the views of
+the tile of commit cd80c61, whose setup and hold at each input are now
+tables of the slew at the pin. Its whole `signoff` run passes every check
+but slack (DRC, LVS, IR drop, electrical, hold in every mode, equivalence,
+clocks, gate simulation, coverage and mutants among them) and misses setup
+by 55.9 ps at 14 endpoints of the broadcast from S1. The ECO rounds that
+should close it time each net they change with no wire, so they miss by
+30 to 60 ps once extracted. The causes are in `runs/navan_hash_route.rst`
+and the misses in `signoff/pending`.
 
 Figures below come from the tile of commit cd80c61 and the top of commit
-704bce0, and the project's own checks ran on that pair.
+1d85ca7, and the project's own checks ran on that pair.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| 1.20 GHz (833 ps) at SS, 5% OCV, 25 ps uncertainty | tile +1.1 ps (signoff: setup passes in every mode and corner); top -29.4 ps at 10 endpoints | signoff runs |
-| Hold at FF, 8 ps uncertainty | tile +9.8 ps; top +2.8 ps (signoff: hold passes in every mode at both levels) | signoff runs |
-| Setup and hold clean in func, shift and capture | tile: yes (signoff slack, 45 of 45 items); top: setup misses in func only. Flat timing passes hold in every mode and misses setup by 57.0 ps at SS into tile 3's S2 (open) | signoff runs, own check flat_timing |
+| 1.20 GHz (833 ps) at SS, 5% OCV, 25 ps uncertainty | tile +1.1 ps (signoff: setup passes in every mode and corner); top -55.9 ps at 14 endpoints | signoff runs |
+| Hold at FF, 8 ps uncertainty | tile +9.8 ps; top passes in every mode (signoff slack items) | signoff runs |
+| Setup and hold clean in func, shift and capture | tile: yes (signoff slack, 45 of 45 items); top: setup misses in func only (44 of 45 items). Flat timing passes hold in every mode (+3 ps) and misses setup by 62 ps at SS on the same broadcast paths (open) | signoff runs, own check flat_timing |
 | Latency at most 8 cycles, PHV aligned with results | 6 cycles | bench workload run |
 | Eight lookups a cycle | 8.000 | bench workload run |
 | Tile starting utilization 54% | 54.0% (core 109.566 x 55.080 um, outline 111.726 x 57.240 um), 58.2% final | hash_tile floorplan, own check utilization |
 | SLVT at most 25% of cells per level | 0% at both levels (no SLVT in the Vt list) | own check slvt_share |
-| Hold buffers under 8% of cell area per level | tile 1.74%, top 5.26% | own check hold_buffers |
-| Adjacent shift phases at least 2.0 ns apart at the flops | 2.070 ns, phases 1 to 2 at SS, timed flat | own check phase_separation |
+| Hold buffers under 8% of cell area per level | tile 1.74%, top 5.67% | own check hold_buffers |
+| Adjacent shift phases at least 2.0 ns apart at the flops | 2.056 ns, phases 1 to 2 at SS, timed flat | own check phase_separation |
 | At most 48 chains, balanced within 10% | 48 chains of 779 to 784 flops (0.6%), 48 lockup latches, 9 flops outside the chains | own check chains |
 | Shift simulation through every chain on every phase | 48 chains of 784 bits on the four phases, 37,632 bits checked | own check scan_shift_sim |
-| Static IR drop at most 3% per rail at 1.25x peak power | tile 0.204% VDD and 0.222% VSS against its 0.4% share; top 1.801% VDD and 1.639% VSS against its 2.0% share; shift workload 0.50% VDD and 0.44% VSS at 1.25 times its 22.3 mW, both levels together | signoff ir, own check shift_ir |
+| Static IR drop at most 3% per rail at 1.25x peak power | tile 0.204% VDD and 0.222% VSS against its 0.4% share; top 1.79% VDD and 1.65% VSS against its 2.0% share; shift workload 0.50% VDD and 0.44% VSS at 1.25 times its 22.3 mW, both levels together | signoff ir, own check shift_ir |
 | No control output unknown after reset (four-state) | pass | own check four_state |
-| About 207,000 placed cells | 207,262 with taps: 188,256 in the eight tiles (8 x 23,532) and 19,006 at the top (16,301 and 2,705 taps) | tile final, top final |
+| About 207,000 placed cells | 207,464 with taps: 188,256 in the eight tiles (8 x 23,532) and 19,208 at the top (16,503 and 2,705 taps) | tile final, top final |
 
 ## Open items
 
-- Setup -29.4 ps at 10 endpoints and one slew miss at the top
-  (`signoff/pending`). The broadcast's buffers are sized on the global
-  route's estimate, which reads about 35 ps better than extraction on these
-  nets, and the ECO repairs on the extracted route and then routes every net
-  again, which moves them by tens of ps. With margins for that move the
-  round ended at -2.2 ps on one build and -29.4 ps on the next.
-- Flat timing misses setup by 57.0 ps at 26 endpoints, the broadcast into
-  tiles 3 and 7, where a 269 ps slew at the tile pin costs the tile's input
-  buffer 88 ps. The tile views give each input one setup and hold value at
-  a sharp edge, so the top's own timing does not show it.
-- The ECO's detailed route on the routed top stopped twice with DRT-0206 on
-  a west-edge port net when only the touched nets were routed again. The
-  round therefore routes every net again; the cause in the router was not
-  found.
+- Setup -55.9 ps at 14 endpoints at the top (`signoff/pending`), the
+  broadcast from S1 to the delay line and to tiles 3 and 7, and one input
+  path. The ECO rounds read the extraction and repair without an
+  `estimate_parasitics` call, so every net they change is timed with no
+  wire (EST-0027) until the next extraction. The touched nets need the
+  global route's estimate, and the broadcast a designed buffer tree or the
+  spine retiming stage that the plan keeps in reserve.
+- Flat timing misses setup by 62 ps on the same paths. It now agrees with
+  the top's own timing within 6 ps, since the views follow the slew at the
+  tile pins.
+- The ECO's incremental route stopped with DRT-0206 once more in its first
+  round (1,450 touched nets), with the input port nets held. The first round
+  therefore routes every net again, and the second routes only its own
+  (166 nets, clean). The router's lines that name the net now go to
+  `logs/STAGE.out`; the cause was not found.
 - The tile's flow report reads setup -1.9 ps on one `rst_n` path where
   sign-off reads +1.1 ps on its own extraction of the same layout.
 - One mutant survives at the top (`read_s1` without its reset) and one in
@@ -104,5 +105,6 @@ Verilator 5, Icarus Verilog, KLayout and Python 3.11.
 inputs changes, so a fresh checkout rebuilds only what changed. Both levels
 run on eight threads. The tile's flow takes about 2 hours 10 minutes from a
 clean build, 77 minutes of it in detailed routing and 43 in the ECO's route.
-The top's takes about 3 hours on the tile's views: 35 minutes to global
-route, 73 in detailed routing and 71 in the ECO's route.
+The top's takes about 4 hours on the tile's views: 9 minutes to global
+route, 67 in detailed routing, 70 in the first ECO round's route and about
+45 in the second's.

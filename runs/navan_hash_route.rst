@@ -657,9 +657,19 @@ at all until the next extraction, while the nets it leaves keep their
 extracted parasitics. This fits every round so far: each met its margin on
 its own estimate and missed by 30 to 60 ps once extracted, whether it
 routed every net or only the touched ones. The touched nets need the global
-route's estimate instead. Calling ``estimate_parasitics -global_routing``
-ahead of ``read_spef``, so that a changed net falls back to it, may do
-that, but it has not been tried. The broadcast also needs a designed buffer
+route's estimate instead. A short trial on the first round's database
+(two threads, outside the flow) called ``estimate_parasitics
+-global_routing`` ahead of ``read_spef``: the extraction then overrides the
+estimate (setup -153.0 ps on the estimate, -94.0 ps once the SPEF was read,
+equal to the extraction alone), but ``repair_design`` stopped on the stale
+global routes of the nets that the round had changed:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'wire11895/Y' and net 'net11894' at grid (444885, 65265): found route to 1 pins, expected 2
+
+On the routed database, whose guides match its nets, the same order is
+expected to work, and that is the next ECO to try. The broadcast also needs a designed buffer
 tree in place of the chains of small repair buffers, or the spine
 retiming stage that the plan keeps in reserve.
 

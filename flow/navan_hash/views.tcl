@@ -36,8 +36,9 @@ rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
 # One model for each slew at the data inputs, joined by merge_views.py into
-# checks that follow the slew at the pin
-set data_inputs [delete_from_list [all_inputs] [get_ports {core_clk test_clk}]]
+# checks that follow the slew at the pin. test_mode stays out, because its
+# slew reaches the clock muxes' outputs and so the clock arcs.
+set data_inputs [delete_from_list [all_inputs] [get_ports {core_clk test_clk test_mode}]]
 file mkdir $build/view_slews
 foreach slew $::env(VIEW_SLEWS) {
     set_input_transition $slew $data_inputs

@@ -38,7 +38,9 @@ but slack (DRC, LVS, IR drop, electrical, hold in every mode, equivalence,
 clocks, gate simulation, coverage and mutants among them) and misses setup
 by 55.9 ps at 14 endpoints of the broadcast from S1. The ECO rounds that
 should close it time each net they change with no wire, so they miss by
-30 to 60 ps once extracted. The causes are in `runs/navan_hash_route.rst`
+30 to 60 ps once extracted. The build before it (commit 704bce0, scalar
+views, one ECO round) missed by 29.4 ps, but its own timing did not see
+what a slow edge at a tile pin costs, which flat timing put at 57 ps. The causes are in `runs/navan_hash_route.rst`
 and the misses in `signoff/pending`.
 
 Figures below come from the tile of commit cd80c61 and the top of commit
@@ -47,7 +49,7 @@ Figures below come from the tile of commit cd80c61 and the top of commit
 | Target (the specification's) | Measured | Run |
 |---|---|---|
 | 1.20 GHz (833 ps) at SS, 5% OCV, 25 ps uncertainty | tile +1.1 ps (signoff: setup passes in every mode and corner); top -55.9 ps at 14 endpoints | signoff runs |
-| Hold at FF, 8 ps uncertainty | tile +9.8 ps; top passes in every mode (signoff slack items) | signoff runs |
+| Hold at FF, 8 ps uncertainty | tile +9.8 ps; top +3.0 ps (signoff: hold passes in every mode at both levels) | signoff runs |
 | Setup and hold clean in func, shift and capture | tile: yes (signoff slack, 45 of 45 items); top: setup misses in func only (44 of 45 items). Flat timing passes hold in every mode (+3 ps) and misses setup by 62 ps at SS on the same broadcast paths (open) | signoff runs, own check flat_timing |
 | Latency at most 8 cycles, PHV aligned with results | 6 cycles | bench workload run |
 | Eight lookups a cycle | 8.000 | bench workload run |

@@ -169,8 +169,9 @@ All five cases below held and the plan was changed for each.
        edges, so a statement of one edge count is false.
      - moderate
      - The interface gives edge 4 or 5 for assertion and release. The sender
-       keeps ``phv_in_valid`` and ``phv_in_cfg`` low through the fourth edge
-       after the release and may send from the fifth.
+       keeps ``phv_in_valid`` and ``phv_in_cfg`` low at the fourth edge after
+       the release, whose PHV may or may not be accepted, and may send from
+       the fifth. PHVs at the first three edges are dropped.
      - Testbench runs that assert and release ``core_rst_n`` at random points
        in the cycle and accept either edge.
    * - 12

@@ -521,9 +521,17 @@ effect, and a later one does not. CONTROL is 0 after the reset in either case.
 power-up the outputs are unknown until the reset acts.
 
 Count ``core_clk`` rising edges after ``core_rst_n`` rises in the same way. The
-block leaves reset at edge 4 or 5. The sender must keep ``phv_in_valid`` and
-``phv_in_cfg`` low through edge 4, and may present a PHV to be sampled at edge 5
-or any later edge.
+block leaves reset at edge 4 or 5. A PHV sampled at edges 1 to 3 is dropped like
+any other PHV sampled in reset. The sender must keep ``phv_in_valid`` and
+``phv_in_cfg`` low at edge 4, whose PHV may or may not be accepted, and may
+present a PHV to be sampled at edge 5 or any later edge.
+
+A PHV sampled at an edge at which the block is in reset still passes the delay
+line. Its slot leaves with ``phv_out_valid`` and ``phv_out_cfg`` low, and with
+containers 1 to 31 exactly as they came in, since no read word is inserted into
+it. Container 0 of a configuration PHV sampled in reset carries no meaning,
+because the decode may already have rewritten it. Container 0 of any other PHV
+leaves unchanged.
 
 ``core_rst_n`` does not touch the phase generator or the scan-enable flops, and
 ``test_clk`` may run or be stopped while it acts.

@@ -3,8 +3,8 @@ Testbench coverage and mutants
 
 We ran the function checks of ``signoff`` (1.6d, three cores, default mutant
 draw) on the RTL at two ways. The tile is tested where it stands, as
-``dut.u_tile_0`` of the top's testbench, and its configuration runs only the
-workload test.
+``dut.u_tile_0`` of the top's workload test, and by a short testbench of its
+own at its ports (see Reset survivors).
 
 .. code-block:: text
 
@@ -316,20 +316,132 @@ case and in no earlier one, the first at every tile's result in shift period 0
 and the second at the read-back of KEY_MASK in every tile and at the lookups
 after the shift.
 
-These survive:
+After the shift case, two survivors were left, one at each level:
 
 ======= ============================================================== ============================================
-Level   Mutant                                                         Why no port shows it
+Level   Mutant                                                         Why no port showed it
 ======= ============================================================== ============================================
 top     ``read_s1`` loses its reset                                    Only a read at the last reset edge shows it,
-                                                                       and the sender keeps ``phv_in_valid`` low
+                                                                       and the sender kept ``phv_in_valid`` low
                                                                        through edge 4 after the release
 tile    ``cfg_read_s2`` loses its reset                                The top resets ``cfg_read_s1`` from the same
                                                                        ``rst_n`` a stage earlier, for at least four
                                                                        edges
 ======= ============================================================== ============================================
 
+Both are now caught, as the next section describes, and no mutant survives at
+either level.
+
 No RTL fault was found, and the model was not changed.
+
+
+Reset survivors
+---------------
+
+The interface now says what happens to a PHV sampled while the block is in
+reset (navan-hash interface, ``core_rst_n``). PHVs sampled at edges 1 to 3
+after ``core_rst_n`` rises are dropped like any other PHV sampled in reset, and
+the sender keeps ``phv_in_valid`` and ``phv_in_cfg`` low only at edge 4. Such a
+slot leaves with ``phv_out_valid`` and ``phv_out_cfg`` low and containers 1 to
+31 as they came in. The top's sender now holds back only the PHV at edge 4, so
+the three runs that pulse ``core_rst_n`` in mid-traffic also send random traffic
+at edges 1 to 3.
+
+The ``reset_release`` run has a new case, repeated with the release just
+after an edge, just before one and within the cycle. From the fifth edge after
+the fall to the third edge after the release it sends a hop-0 read or write in
+every cycle, with nonzero random containers 1 and 2, and the last one is always
+a read. Edge 4 is idle. The case checks that every one of these slots leaves
+with valid and cfg low and containers 1 to 31 as sent, and then reads back every
+word that they addressed through the scoreboard. The scoreboard itself still
+leaves containers 1 and 2 of a configuration PHV sampled in reset open, as the
+model does, because the golden run compares what the two know of each slot.
+The case checks those containers directly.
+
+The top cannot reach the tile survivor, because it resets its own read strobe
+together with the tile. The new testbench ``tb/hash_tile_tb.sv`` drives one
+tile at its ports (navan-hash interface, Ports of ``hash_tile`` and Tile
+``rst_n``) and runs beside the top's workload test as an ``[[extra_bench]]`` of
+``signoff/hash_tile.toml`` with ``+seed=1``. It compares ``cfg_rdata`` and
+``result_valid`` with a model in sample order after every edge, and index and
+tag with every result. The run:
+
+* writes every mapped word with a nonzero value, sets CONTROL, and reads back
+  all 128 addresses,
+* runs 800 slots of random lookups, reads and writes back to back, with
+  CONTROL and SELECT written more often than the other words,
+* three times holds ``rst_n`` low for 2 to 6 edges with ``phv_valid``,
+  ``cfg_write`` and ``cfg_read`` all high on the address of a nonzero word (the
+  write data is its inverse), and releases it with the strobes low.
+
+After each release it checks that ``cfg_rdata`` stays 0 and ``result_valid``
+low for eight edges, that the word reads back unchanged and CONTROL reads 0,
+that a lookup gives no result, and that lookups after CONTROL is set again use
+the kept configuration. The top never raises two strobes at once, but the
+interface says that a tile in reset ignores its inputs, so all three are held.
+The run simulates 1.0 us in 0.01 s.
+
+Two patches in tests/cases plant the survivors by hand in a copy of the RTL
+(``read_s1_lost_reset.patch`` and ``cfg_read_s2_lost_reset.patch``). Built with
+Verilator as ``signoff`` builds the benches, the new case of ``reset_release``
+fails in all three of its repeats, at the read sampled at edge 3 after the
+release. The ``core_reset`` and ``both_resets`` runs still pass on it, because
+their random traffic is checked only by the scoreboard. The tile testbench fails
+in all three reset cases, two edges after the last one with ``rst_n`` low:
+
+.. code-block:: text
+
+   BENCH FAIL edge 1462: core_rst_n released just after an edge (0.001 ns) with configuration PHVs up to the third edge: command sampled in reset at edge 1453 (release edge 1450): containers 2 and 1 are 00000000, sent c7668bb0
+   BENCH FAIL edge 1092: rst_n low for 2 edges with every strobe high on address 2: cfg_rdata e98cf3a0 with no read in flight
+
+``signoff`` then catches every drawn mutant at both levels, mutant 8 of the top
+in ``test=reset_release,seed=6`` and mutant 27 of the tile in
+``hash_tile_tb.seed=1``:
+
+.. code-block:: text
+
+   signoff run signoff/navan_hash.toml --only lock,design,bench,mutants -j 3 -v
+   PASS  bench        15 of 15 items passed, 269 s
+   PASS  mutants      2 of 2 items passed, 627 s
+           pass all: 100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+           pass control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+   signoff run signoff/hash_tile.toml --only lock,design,bench,mutants -j 3 -v
+   PASS  bench        4 of 4 items passed, 513 s
+   PASS  mutants      2 of 2 items passed, 530 s
+           pass all: 100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 1 set aside)
+           pass control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+           note: all: 96.7% by the design's own bench alone, which is what binds at a release
+
+   signoff run signoff/navan_hash.toml --only lock,design,bench,coverage -j 3 -v
+   PASS  coverage     3 of 3 items passed, 690 s
+           pass lines: 100 % (at least 90), 160 of 160 covered
+           pass branches: 100 % (at least 90), 29 of 29 covered
+
+   signoff run signoff/hash_tile.toml --only lock,design,bench,coverage -j 3 -v
+   PASS  coverage     3 of 3 items passed, 663 s
+           pass lines: 100 % (at least 90), 67 of 67 covered
+           pass branches: 100 % (at least 90), 16 of 16 covered
+
+An extra testbench counts for the mutant and coverage checks but not at a
+release, where the tile's figure is that of the top's workload test alone (29 of
+30). Simulation in the table below is the ``rtl_simulation_s`` figure, as under
+Results.
+
+============================ =========== =========== ============ ============
+Figure                       Top before  Top after   Tile before  Tile after
+============================ =========== =========== ============ ============
+Runs                         11          11          1            1 and 1 own
+Simulation, all runs         2.7 s       2.6 s       0.8 s        0.5 s
+Lines                        160 of 160  160 of 160  67 of 67     67 of 67
+Branches                     29 of 29    29 of 29    16 of 16     16 of 16
+Mutants, all (bar 26)        29 of 30    30 of 30    29 of 30     30 of 30
+Mutants, control (bar 14)    20 of 20    20 of 20    20 of 20     20 of 20
+============================ =========== =========== ============ ============
+
+The gatesim check was not run for this change, so neither the changed top
+testbench nor the tile testbench has run on a netlist. The model and the golden
+vectors were not changed.
 
 
 Not covered
@@ -354,3 +466,8 @@ top segment held exactly the alternating pattern that its own inversion keeps
 in place would stand still, and all 48 would have to do so for the check to
 fail on a correct netlist. The phase check takes the chain numbering from the
 scan chain and phase map, which the interface leaves to scan insertion.
+
+In RTL simulation the block always leaves reset at edge 4 after the release, so
+the case in ``reset_release`` never sees the edge-5 side of the interface's
+freedom, and it sends nothing at edge 4. The tile's own testbench runs one seed,
+in func only, with ``scan_en`` low.

@@ -6,6 +6,12 @@ synth = "build/hash_tile/1_synth.v"
 odb = "build/hash_tile/6_final.odb"
 gds = "build/hash_tile/6_final.gds"
 
+# The tile's own testbench, run beside the top's workload run
+[[extra_bench]]
+top = "hash_tile_tb"
+files = ["tb/hash_tile_tb.sv"]
+plusargs = ["+seed=1"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hash_tile_func.sdc"]

@@ -556,8 +556,9 @@ module navan_hash_tb;
 
   task automatic drive(bit valid, bit cfg, bit [PHV_BITS-1:0] data);
     @(negedge core_clk);
-    // the sender holds back every PHV through the fourth edge after a release
-    if (edge_count + 1 <= quiet_until) begin
+    // The sender holds back every PHV at the fourth edge after a release. PHVs
+    // at the first three are sampled in reset and dropped.
+    if (edge_count + 1 == quiet_until) begin
       valid = 1'b0;
       cfg = 1'b0;
     end
@@ -1257,6 +1258,67 @@ module navan_hash_tb;
       random_traffic(50, 40);
   endtask
 
+  // Configuration PHVs sampled in reset, the last of them a read at the third
+  // edge after the release. Each leaves invalid with containers 1 to 31 as sent,
+  // and the words they address read back unchanged.
+  task automatic commands_in_reset(real rise_ns);
+    int                samples [$];
+    bit [PHV_BITS-1:0] sent [$];
+    int                tiles [$];
+    int                addresses [$];
+    int                fall_edge;
+    int                checked;
+    bit [PHV_BITS-1:0] data;
+
+    release_edge = 0;
+    fall_edge = edge_count + 1;
+    fork
+      core_reset(pick(4, 9), random_offset(), rise_ns, TEST_RESET_NONE);
+    join_none
+
+    // the reset acts at edge 4 or 5 after the fall, so commands start at 5
+    while (release_edge == 0 || edge_count + 2 <= release_edge + 3) begin
+      int sample = edge_count + 2;
+      bit last = release_edge != 0 && sample == release_edge + 3;
+      int tile = pick(0, TILES - 1);
+      int address = random_address();
+      bit reading = last || $urandom_range(1) == 1;
+      if (sample < fall_edge + 5) begin
+        idle();
+        continue;
+      end
+      data = command_phv(reading ? OP_READ : OP_WRITE, 0, tile, address,
+                         {16'(pick(1, 16'hffff)), 16'(pick(1, 16'hffff))});
+      drive(1'b1, 1'b1, data);
+      samples.push_back(last_sample);
+      sent.push_back(data);
+      tiles.push_back(tile);
+      addresses.push_back(address);
+    end
+    expect_true(samples[$] == release_edge + 3, "the last command was not at the third edge after the release");
+
+    // edge 4 idle, then every word that was addressed read back
+    idle();
+    checked = reads_checked;
+    foreach (tiles[i])
+      read(tiles[i], addresses[i]);
+    wait_out(last_sample);
+    expect_true(reads_checked - checked == tiles.size(),
+                $sformatf("%0d of %0d read-backs checked", reads_checked - checked, tiles.size()));
+
+    foreach (samples[i]) begin
+      int e = (samples[i] + LATENCY) % LOG;
+      expect_true(!seen_valid[e] && !seen_cfg[e],
+                  $sformatf("command sampled in reset at edge %0d left with valid %0b cfg %0b",
+                            samples[i], seen_valid[e], seen_cfg[e]));
+      expect_true(seen_data[e][47:16] == sent[i][47:16],
+                  $sformatf("command sampled in reset at edge %0d (release edge %0d): containers 2 and 1 are %08h, sent %08h",
+                            samples[i], release_edge, seen_data[e][47:16], sent[i][47:16]));
+      expect_true(seen_data[e][PHV_BITS-1:48] == sent[i][PHV_BITS-1:48],
+                  $sformatf("command sampled in reset at edge %0d: containers 3 to 31 differ", samples[i]));
+    end
+  endtask
+
   task automatic run_reset_release();
     int first_sample;
     int fall_edge;
@@ -1280,6 +1342,16 @@ module navan_hash_tb;
       case_end();
       restore_all();
     end
+
+    for (int k = 0; k < 3; k++) begin
+      idle(LATENCY + 2);
+      case_begin($sformatf("core_rst_n released %s (%0.3f ns) with configuration PHVs up to the third edge",
+                           where[k], offsets[k]));
+      commands_in_reset(offsets[k]);
+      case_end();
+      restore_all();
+    end
+
     repeat (100)
       random_traffic(50, 40);
   endtask

@@ -36,6 +36,12 @@ set ::clock_tree_built 1
 read_sdc constraints/navan_hash_func.sdc
 stage_reports ${eco_output}_before
 
+# Nets that the round changes get placement estimates, and the others keep
+# their extraction. With no source set, every changed net was timed with no
+# wire (EST-0027), and the first round missed by 60 ps once extracted.
+# estimate_parasitics would replace the extraction of every net.
+est::set_parasitics_src placement
+
 # Margins of the round
 # The first round routes every net again, which once moved the broadcast's
 # setup slack by 12 to 23 ps and hold by about 4 ps, so the round repairs
@@ -75,6 +81,10 @@ if {$setup < $eco_setup_trigger || $hold < 0 || $electrical} {
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [[$inst getMaster] getName]
     }
+
+    # The global router follows every change from here on. A net made
+    # before this line gets no guide and is left unrouted.
+    global_route -start_incremental
 
     # Result port drivers
     # A result's port buffer sits at the spine and drives about 90 um of M7
@@ -116,8 +126,83 @@ if {$setup < $eco_setup_trigger || $hold < 0 || $electrical} {
     }
     utl::info FLW 95 "$held_ports input port nets held"
 
+    # Clocks of late tiles
+    # The broadcast reaches the east column's tiles last, and their results
+    # reach S6 with over 400 ps to spare. A tile whose inputs miss setup
+    # gets delay buffers at its clk pin, as many as its input slack calls
+    # for and its output setup and input hold allow. Its lockup latches
+    # stay on the branch, and the phase 3 to 0 separation had 229 ps to spare.
+    # A round puts at most four buffers at a pin, and a buffer's delay at FF
+    # is taken as 0.6 of its delay at SS.
+    set clock_delay_limit 4
+    set fast_delay_ratio 0.6
+    set delayed 0
+    for {set tile 0} {$tile < 8} {incr tile} {
+        set input_setup 1e9
+        set input_hold 1e9
+        set output_setup 1e9
+        foreach pin [get_pins -of_objects [get_cells u_tile_$tile]] {
+            set name [get_property $pin lib_pin_name]
+            if {[regexp {^(clk|scan_in|scan_out|scan_en)} $name]} continue
+            if {[get_property $pin direction] eq "input"} {
+                set input_setup [expr {min($input_setup, [get_property $pin slack_max])}]
+                set input_hold [expr {min($input_hold, [get_property $pin slack_min])}]
+            } else {
+                set output_setup [expr {min($output_setup, [get_property $pin slack_max])}]
+            }
+        }
+        set wanted [expr {int(ceil(($eco_setup_margin - $input_setup) / $delay_step))}]
+        set room [expr {int(floor(min(($output_setup - $eco_setup_room) / $delay_step,
+                                      ($input_hold - $eco_tile_hold_margin) / ($delay_step * $fast_delay_ratio))))}]
+        set count [expr {max(0, min($wanted, $room, $clock_delay_limit))}]
+        utl::info FLW 100 [format "Tile %d: input setup %.1f ps, input hold %.1f ps, output setup %.1f ps, %d clock delay buffers" \
+            $tile $input_setup $input_hold $output_setup $count]
+        if {!$count} continue
+        set tile_inst [$block findInst u_tile_$tile]
+        lassign [lrange [[$tile_inst findITerm clk] getAvgXY] 1 2] pin_x pin_y
+        set pin_y [expr {$pin_y + ($tile < 4 ? -1 : 1) * [ord::microns_to_dbu 2.0]}]
+        for {set index 0} {$index < $count} {incr index} {
+            incr delayed
+            insert_buffer -load_pins [get_pins u_tile_$tile/clk] -buffer_cell $delay_buffer \
+                -buffer_name eco_clock_delay_$delayed -net_name eco_clock_delay_net_$delayed \
+                -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]]
+        }
+    }
+    utl::info FLW 101 "$delayed clock delay buffers at tile pins"
+
+    # Clocks of late delay line taps
+    # D2 taps the broadcast at the east end, and D2 to D3 has over 400 ps
+    # to spare, so a D2 flop whose input misses setup is delayed in the
+    # same way. Hold at its SI pin is left to the hold repair below.
+    set late_taps {}
+    foreach cell [get_cells u_delay_line.quarter*phv_d2*] {
+        set input_setup [get_property [get_pins -of_objects $cell -filter "lib_pin_name==D"] slack_max]
+        if {$input_setup >= $eco_setup_margin} continue
+        set output_setup [get_property [get_pins -of_objects $cell -filter "lib_pin_name==QN"] slack_max]
+        set input_hold [get_property [get_pins -of_objects $cell -filter "lib_pin_name==D"] slack_min]
+        set wanted [expr {int(ceil(($eco_setup_margin - $input_setup) / $delay_step))}]
+        set room [expr {int(floor(min(($output_setup - $eco_setup_room) / $delay_step,
+                                      ($input_hold - $eco_tile_hold_margin) / ($delay_step * $fast_delay_ratio))))}]
+        set count [expr {max(0, min($wanted, $room, $clock_delay_limit))}]
+        if {$count} {
+            lappend late_taps $cell $count
+        }
+    }
+    set tap_buffers 0
+    foreach {cell count} $late_taps {
+        set inst [sta::sta_to_db_inst $cell]
+        lassign [$inst getLocation] x y
+        for {set index 0} {$index < $count} {incr index} {
+            incr delayed
+            incr tap_buffers
+            insert_buffer -load_pins [get_pins -of_objects $cell -filter "lib_pin_name==CLK"] -buffer_cell $delay_buffer \
+                -buffer_name eco_clock_delay_$delayed -net_name eco_clock_delay_net_$delayed \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        }
+    }
+    utl::info FLW 102 "$tap_buffers clock delay buffers at [expr {[llength $late_taps] / 2}] D2 flops"
+
     # Repair
-    global_route -start_incremental
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
     if {$setup < $eco_setup_margin} {
         repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
@@ -192,7 +277,8 @@ if {$setup < $eco_setup_trigger || $hold < 0 || $electrical} {
     utl::info FLW 92 "$touched nets touched by the round, every signal net routed again: $eco_route_every_net"
     global_route -end_incremental -resistance_aware -congestion_report_file $reports/${eco_output}_congestion.rpt
     detailed_route -output_drc $reports/${eco_output}_drc.rpt -verbose 1
-    if {![design_is_routed]} {
+    if {![design_is_routed -verbose]} {
+        write_db $build/${eco_output}_unrouted.odb
         utl::error FLW 97 "The ECO left nets unrouted"
     }
     set violations [detailed_route_num_drvs]

@@ -689,3 +689,130 @@ endpoints) and hold at +3 ps, within 6 ps of the top's own figure where it
 was 28 ps apart on the scalar views. Utilization, SLVT share, hold buffers
 (top 5.67%), phase separation (2.056 ns), chains, the scan shift simulation,
 shift IR (0.50% VDD, 0.44% VSS) and the four-state simulation pass.
+
+ECO with the extraction kept and late clocks (commit 60453bd)
+-------------------------------------------------------------
+
+This build starts from the routed top of commit 1d85ca7 (5_4_route, setup
+-33.2 ps, hold -9.5 ps) and redoes both ECO rounds with two changes.
+
+Estimates of changed nets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three orders were tried on the routed top in short sessions outside the flow,
+and one on the tile. ``estimate_parasitics -placement`` or
+``-global_routing`` ahead of ``read_spef`` gave the extraction's figures, but
+the first repair then stopped:
+
+.. code-block:: text
+
+   [ERROR EST-0104] inconsistent parasitics state
+
+``estimate_parasitics`` after ``read_spef`` replaces the extraction of every
+net (the tile's setup moved from +4.0 to +7.6 ps). What works is to read the
+extraction and then only name the source of estimates,
+``est::set_parasitics_src placement``. The nets that a round leaves keep their
+extracted parasitics, and each net that it changes is estimated from
+placement. Repair then ran on the tile with neither EST-0027 nor EST-0104.
+
+Clocks of the late registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The broadcast reaches tiles 3 and 7 and the delay line's D2 taps last, while
+the registers behind them have slack to spare. On the final top of commit
+1d85ca7 these were the worst slacks at SS and FF (ps):
+
+=================== =============== ================= ================
+Registers           Setup into them Setup out of them Hold into them
+=================== =============== ================= ================
+Tile 3              -37.9           437               55.0
+Tile 7              -55.9           456               67.2
+D2, quarter 3       -52.1           508               11.5
+=================== =============== ================= ================
+
+So the ECO puts delay buffers (``BUFx4f``, about 16 ps each at SS) at the
+clock pin of each tile or D2 flop whose input misses the round's 20 ps
+margin, as many as that margin calls for and the output setup and input hold
+allow, at most four a round. The phase 3 to 0 separation in shift, which
+includes tiles 3 and 7, had 229 ps above its 2.0 ns limit.
+
+The first try of the round routed for 71 minutes and then stopped:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [ERROR FLW-0097] The ECO left nets unrouted
+
+The clock delay buffers went in before ``global_route -start_incremental``,
+and a net made before that command gets no guide, so the router never saw
+it. A test on the tile showed it: a buffer inserted before the command left
+its new net with 0 guides, and one inserted after it with 2. The incremental
+global route now starts ahead of every change, and the check writes the
+database and names the nets if it fails again.
+
+First round
+~~~~~~~~~~~
+
+The second try of the first round put two delay buffers at tile 3's clock
+pin, four at tile 7's and 47 at 31 D2 flops, gave 321 tile inputs a hold cell
+and added 44 hold buffers. It touched 1,249 nets, routed every net again in
+about 60 minutes with no violation, and was extracted:
+
+.. code-block:: text
+
+   [INFO FLW-0100] Tile 3: input setup -11.9 ps, input hold 187.3 ps, output setup 437.1 ps, 2 clock delay buffers
+   [INFO FLW-0100] Tile 7: input setup -33.2 ps, input hold 185.1 ps, output setup 456.2 ps, 4 clock delay buffers
+   [INFO FLW-0102] 47 clock delay buffers at 31 D2 flops
+
+The second round reads this round's extraction:
+
+.. code-block:: text
+
+   [INFO FLW-0091] Routed: setup -34.2 ps, hold -0.4 ps
+
+================================ ========= ========= ======== ===== ==========
+First ECO round                  WNS (ps)  TNS (ps)  Hold     DRC   Cell area
+================================ ========= ========= ======== ===== ==========
+Commit 1d85ca7, no estimates     -94.0     -1,378    +1.2     0     \-
+Commit 60453bd                   -34.2     -123      -0.4     0     2,580 um2
+================================ ========= ========= ======== ===== ==========
+
+The broadcast is no longer the worst path. The inputs of tiles 3 and 7 have
++37.7 and +45.1 ps, and the worst S1 to D2 path is -5.5 ps. Ten endpoints
+miss, all but those two at S1: ``phv_in_cfg`` to ``cfg_s1`` (-34.2 ps) and to
+container 0's rewritten bits, and ``phv_in_data[13]`` to ``cfg_read_s1``.
+These input paths pass the held input buffer, a hold buffer from the clock
+tree stage (``HB2xp67``, 88 ps) and a ``NOR2x1`` that drives 9 fF into an
+``SDFHx4`` at 119 ps of slew, whose setup is then 58 ps:
+
+.. code-block:: text
+
+   Cap   Slew  Delay   Time   Description
+    5.2  34.8   44.7 1086.0 v input50/Y (BUFx2_ASAP7_75t_R)
+    3.5  66.6   87.6 1174.9 v hold15511/Y (HB2xp67_ASAP7_75t_R)
+   10.7  98.6   68.8 1244.5 ^ _3942_/Y (NAND2x2_ASAP7_75t_R)
+    9.3 118.6   89.2 1341.9 v _7195_/Y (NOR2x1_ASAP7_75t_R)
+                     1348.4 v u_input_stage.cfg_s1$_SDFF_PN0_/D (SDFHx4_ASAP7_75t_R)
+                    -57.6    library setup time
+                    -34.2    slack (VIOLATED)
+
+Second round
+~~~~~~~~~~~~
+
+The second round added no tile clock buffers and 14 at 11 D2 flops, resized
+16 cells and met its 20 ps margin on its own estimate at every flop, touching
+91 nets. Its incremental route of those nets then stopped after about 50
+minutes on three input port nets that it had not touched:
+
+.. code-block:: text
+
+   Error: phv_in_data[102] 1 pin not visited #guides = 21
+   Error: phv_in_data[108] 1 pin not visited #guides = 28
+   Error: phv_in_data[464] 1 pin not visited #guides = 49
+   [ERROR DRT-0206] checkConnectivity error.
+
+It is the failure that made the first round route every net, now on nets that
+the round held and did not change. The second round therefore routes every
+net again too. That run had not ended at this record's commit, so the final
+top and a whole ``signoff`` run of this ECO are not in this record, and the
+last whole sign-off of the top is still the one of commit 1d85ca7 above.

@@ -43,4 +43,7 @@ navan_hash   1d85ca7  global route    -3.1    -3      -1.9   0        \-    2,53
 navan_hash   1d85ca7  detailed route  -33.2   -385    -9.5   \-       0     2,536 um2    navan_hash_route.rst, views tabled by slew
 navan_hash   1d85ca7  first ECO round -94.0   -1,378  +1.2   \-       0     \-           navan_hash_route.rst, views tabled by slew
 navan_hash   1d85ca7  ECO, final      -55.9   -282    +3.0   \-       0     2,577 um2    navan_hash_route.rst, second ECO round
+navan_hash   \-       first ECO round \-      \-      \-     \-       \-    \-           navan_hash_route.rst, nets left unrouted
+navan_hash   60453bd  first ECO round -34.2   -123    -0.4   \-       0     2,580 um2    navan_hash_route.rst, late clocks
+navan_hash   60453bd  second round    \-      \-      \-     \-       \-    \-           navan_hash_route.rst, route stopped
 ============ ======== =============== ======= ======= ====== ======== ===== ============ ===========================

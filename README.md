@@ -24,7 +24,8 @@ functional and shift workloads at both levels are in `doc/ir`, drawn by
 ## Status
 
 The block is **not signed off**. The tile is: `signoff run` on the tile of
-commit cd80c61 gives SIGNOFF PASS. The top is not.
+commit cd80c61 gives SIGNOFF PASS, last run with the configuration of
+commit 5df0735, which adds the tile's own testbench. The top is not.
 
 The RTL is frozen at commit 788a95c: the RTL in `rtl/` has not changed since
 commit 46d2de7, and no run of the first full pass called for a change. Later
@@ -36,12 +37,22 @@ the tile of commit cd80c61, whose setup and hold at each input are now
 tables of the slew at the pin. Its whole `signoff` run passes every check
 but slack (DRC, LVS, IR drop, electrical, hold in every mode, equivalence,
 clocks, gate simulation, coverage and mutants among them) and misses setup
-by 55.9 ps at 14 endpoints of the broadcast from S1. The ECO rounds that
-should close it time each net they change with no wire, so they miss by
-30 to 60 ps once extracted. The build before it (commit 704bce0, scalar
-views, one ECO round) missed by 29.4 ps, but its own timing did not see
-what a slow edge at a tile pin costs, which flat timing put at 57 ps. The causes are in `runs/navan_hash_route.rst`
-and the misses in `signoff/pending`.
+by 55.9 ps at 14 endpoints of the broadcast from S1. The ECO rounds of that build timed each net they changed with no wire, so
+they missed by 30 to 60 ps once extracted. The build before it (commit
+704bce0, scalar views, one ECO round) missed by 29.4 ps, but its own timing
+did not see what a slow edge at a tile pin costs, which flat timing put at
+57 ps. The causes are in `runs/navan_hash_route.rst` and the misses in
+`signoff/pending`.
+
+The ECO of commit 60453bd keeps the extraction and estimates only the nets
+it changes, and delays the clocks of tiles 3 and 7 and of late D2 flops,
+whose outputs have 400 ps to spare. On the same routed top its first round
+reads -34.2 ps on the flow's own extraction (against -94.0 ps before), with
+the broadcast into the tiles at +38 ps and the misses left at the input
+paths into S1. Its second round's route of the touched nets stopped with
+DRT-0206 on three input port nets, so the second round now routes every
+net. That build had not finished at this commit, and no final top or
+`signoff` run of it exists yet.
 
 Figures below come from the tile of commit cd80c61 and the top of commit
 1d85ca7, and the project's own checks ran on that pair.
@@ -67,24 +78,25 @@ Figures below come from the tile of commit cd80c61 and the top of commit
 
 - Setup -55.9 ps at 14 endpoints at the top (`signoff/pending`), the
   broadcast from S1 to the delay line and to tiles 3 and 7, and one input
-  path. The ECO rounds read the extraction and repair without an
-  `estimate_parasitics` call, so every net they change is timed with no
-  wire (EST-0027) until the next extraction. The touched nets need the
-  global route's estimate, and the broadcast a designed buffer tree or the
-  spine retiming stage that the plan keeps in reserve.
+  path, on the final top of commit 1d85ca7. The ECO of commit 60453bd
+  fixes the estimate of changed nets and delays the late clocks, and its
+  first round leaves -34.2 ps at the inputs into S1 (`phv_in_cfg` to
+  `cfg_s1`). Its full build, the final top and a `signoff` run of it are
+  still to come.
 - Flat timing misses setup by 62 ps on the same paths. It now agrees with
   the top's own timing within 6 ps, since the views follow the slew at the
   tile pins.
-- The ECO's incremental route stopped with DRT-0206 once more in its first
-  round (1,450 touched nets), with the input port nets held. The first round
-  therefore routes every net again, and the second routes only its own
-  (166 nets, clean). The router's lines that name the net now go to
-  `logs/STAGE.out`; the cause was not found.
+- The ECO's incremental route of only the touched nets stops with
+  DRT-0206 on input port nets that the round did not touch (three of them,
+  1 pin not visited, in the second round of commit 60453bd). Both rounds
+  therefore route every net again, which takes about 70 minutes a round.
+  The cause in the router was not found.
 - The tile's flow report reads setup -1.9 ps on one `rst_n` path where
   sign-off reads +1.1 ps on its own extraction of the same layout.
-- One mutant survives at the top (`read_s1` without its reset) and one in
-  the tile (`cfg_read_s2` without its reset); no port shows either under the
-  interface's reset rules (`runs/verification.rst`).
+- No mutant survives at either level (30 of 30 caught at each), but the
+  tile's last survivor is caught only by the tile's own testbench, an extra
+  bench that `signoff` does not count at a release, where the tile's figure
+  is 29 of 30 (`runs/verification.rst`).
 
 ## Using the repository
 

@@ -813,6 +813,69 @@ minutes on three input port nets that it had not touched:
 
 It is the failure that made the first round route every net, now on nets that
 the round held and did not change. The second round therefore routes every
-net again too. That run had not ended at this record's commit, so the final
-top and a whole ``signoff`` run of this ECO are not in this record, and the
-last whole sign-off of the top is still the one of commit 1d85ca7 above.
+net again too (commit 75378e0). Run again that way, it made the same 91
+changes and routed clean in about 70 minutes.
+
+Final top and sign-off
+~~~~~~~~~~~~~~~~~~~~~~
+
+Extracted in the final stage, the top misses setup at one endpoint by 8.4 ps
+and holds with 0.1 ps to spare:
+
+===================== ========= ========= ======== ========== ===== ==========
+Stage                 WNS (ps)  TNS (ps)  Hold     Overflow   DRC   Cell area
+===================== ========= ========= ======== ========== ===== ==========
+Routed (1d85ca7)      -33.2     -385      -9.5     0          0     2,536 um2
+First ECO round       -34.2     -123      -0.4     \-         0     2,580 um2
+Second round, final   -8.4      -8        +0.1     \-         0     2,584 um2
+===================== ========= ========= ======== ========== ===== ==========
+
+The miss is an input path, ``phv_in_data[13]`` through the hop decrement to
+container 0's bit 12 in S1. It starts at a hold buffer from the clock tree
+stage (``HB2xp67``, 79 ps), which the port's hold at FF needs, and ends at a
+second one that the repair had sized up to ``BUFx3``:
+
+.. code-block:: text
+
+   Cap   Slew  Delay   Time   Description
+    0.9  15.6    1.9 1037.5 v phv_in_data[13] (in)
+    3.3  63.5   78.9 1116.4 v hold15004/Y (HB2xp67_ASAP7_75t_R)
+    1.4  13.0   34.2 1151.5 v hold14965/Y (BUFx3_ASAP7_75t_L)
+    0.9  42.0   30.3 1264.7 ^ _7302_/CON (HAxp5_ASAP7_75t_L)
+    3.6  50.3   49.5 1314.4 ^ _3945_/Y (AO32x1_ASAP7_75t_L)
+    4.4  24.3   33.9 1349.4 ^ hold14335/Y (BUFx3_ASAP7_75t_L)
+                     1350.7 v u_input_stage.quarter[0].phv_s1[12]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                      -8.4    slack (VIOLATED)
+
+The make run left the GDS of the previous final top in place, because the
+GDS depended only on the DEF, whose rule has no recipe, so make kept the
+time it had first read for it. ``signoff`` caught it in lvs (``16718 cells
+differ between the GDS and the database``). The GDS now also depends on the
+database at both levels, and the run below is on the rebuilt GDS.
+
+``signoff run signoff/navan_hash.toml -j 8 --record`` then passed every check
+but slack, LVS, IR (1.79% VDD, 1.65% VSS), electrical, clocks, gate
+simulation with the new testbench, coverage and mutants among them. Hold
+passes in every mode. Slack is open on one endpoint:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.008962 ns (at least 0), phv_in_data[13] to u_input_stage.quarter[0].phv_s1[12]$_DFF_P_/D; 1 of 11168 endpoints miss, by 0.008962 ns in all
+
+Of the project's own checks, run on the extraction of the same final
+database, flat timing fails with setup at -9 ps (the same input path) and
+hold at -2.3 ps from S1 into the S2 flops of tiles 0 and 4 in func at FF,
+and at -0.2 ps at one tile 0 input in shift and capture. The ECO holds tile
+inputs to 12 ps on the tile views, and flat timing reads those inputs 8 to
+14 ps worse, so that margin is now too small. Utilization, SLVT share, hold
+buffers (top 5.48%), phase separation (2.059 ns), chains, the scan shift
+simulation, shift IR (0.50% VDD, 0.44% VSS) and the four-state simulation
+pass. Shift IR failed once, because the first ``signoff`` run, which the
+checks read, was stopped before its ir check to rebuild the GDS
+(``SHIFT_IR FAIL: no functional voltages``), and passed when pointed at the
+second run's folder.
+
+What is left is a third ECO round with a larger tile input hold margin and
+the input path's hold buffer sized for setup. A round that routes every net
+takes about 80 minutes, and it was not run.
+

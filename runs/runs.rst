@@ -46,4 +46,5 @@ navan_hash   1d85ca7  ECO, final      -55.9   -282    +3.0   \-       0     2,57
 navan_hash   \-       first ECO round \-      \-      \-     \-       \-    \-           navan_hash_route.rst, nets left unrouted
 navan_hash   60453bd  first ECO round -34.2   -123    -0.4   \-       0     2,580 um2    navan_hash_route.rst, late clocks
 navan_hash   60453bd  second round    \-      \-      \-     \-       \-    \-           navan_hash_route.rst, route stopped
+navan_hash   75378e0  ECO, final      -8.4    -8      +0.1   \-       0     2,584 um2    navan_hash_route.rst, late clocks
 ============ ======== =============== ======= ======= ====== ======== ===== ============ ===========================

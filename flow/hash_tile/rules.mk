@@ -83,7 +83,9 @@ $(TILE)/klayout.lyt:
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 		--output $@ --lef-files $(TILE_LEFS) --reference-dir $(TILE)
 
-$(TILE)/6_final.gds: $(TILE)/6_final.def $(TILE)/klayout.lyt
+# The GDS also follows the database, since the DEF's rule has no recipe
+# and make would keep the time it first read for it
+$(TILE)/6_final.gds: $(TILE)/6_final.odb $(TILE)/6_final.def $(TILE)/klayout.lyt
 	klayout -zz -rd design_name=hash_tile -rd in_def=$(TILE)/6_final.def -rd in_files="$(TILE_GDS_CELLS)" \
 		-rd seal_file="" -rd layer_map="" -rd tech_file=$(TILE)/klayout.lyt -rd out_file=$@ \
 		-r $(FLOW_HOME)/util/def2stream.py > $(TILE)/logs/6_final_gds.log 2>&1 \

@@ -119,7 +119,10 @@ TOP_GDS_IN := $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t
 
 $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb
 
-$(TOP)/6_final.gds: $(TOP)/6_final.def $(HASH_TILE_GDS)
+# The final stage writes the DEF beside the database, and a target without
+# a recipe keeps the time make first read, so the GDS also follows the
+# database: a rebuilt final stage once left the old GDS in place.
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP)/6_final.def $(HASH_TILE_GDS)
 	@mkdir -p $(TOP)/gds
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
 		--output $(TOP)/gds/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(realpath $(TOP))

@@ -33,59 +33,51 @@ changes to it go through the ECO flow.
 
 Both levels have been taken through every stage to GDS by `make`. The top
 was last built from synthesis by the flow of commit 1d85ca7, on the views of
-the tile of commit cd80c61, whose setup and hold at each input are now
-tables of the slew at the pin. Its whole `signoff` run passes every check
-but slack (DRC, LVS, IR drop, electrical, hold in every mode, equivalence,
+the tile of commit cd80c61, whose setup and hold at each input are tables of
+the slew at the pin. Its ECO rounds were then run again by the flow of
+commit 75378e0. These keep the extraction and estimate only the nets they
+change (the rounds of 1d85ca7 timed those with no wire and missed by 30 to
+60 ps once extracted), and they delay the clocks of tiles 3 and 7 and of
+late D2 flops, whose outputs have 400 ps to spare. Both rounds route every
+net again. The whole `signoff` run of that final top passes every check but
+slack (DRC, LVS, IR drop, electrical, hold in every mode, equivalence,
 clocks, gate simulation, coverage and mutants among them) and misses setup
-by 55.9 ps at 14 endpoints of the broadcast from S1. The ECO rounds of that build timed each net they changed with no wire, so
-they missed by 30 to 60 ps once extracted. The build before it (commit
-704bce0, scalar views, one ECO round) missed by 29.4 ps, but its own timing
-did not see what a slow edge at a tile pin costs, which flat timing put at
-57 ps. The causes are in `runs/navan_hash_route.rst` and the misses in
-`signoff/pending`.
+by 9.0 ps at one endpoint, an input path into S1. On the same routed top the
+ECO of 1d85ca7 had ended at -55.9 ps. The causes are in
+`runs/navan_hash_route.rst` and the misses in `signoff/pending`.
 
-The ECO of commit 60453bd keeps the extraction and estimates only the nets
-it changes, and delays the clocks of tiles 3 and 7 and of late D2 flops,
-whose outputs have 400 ps to spare. On the same routed top its first round
-reads -34.2 ps on the flow's own extraction (against -94.0 ps before), with
-the broadcast into the tiles at +38 ps and the misses left at the input
-paths into S1. Its second round's route of the touched nets stopped with
-DRT-0206 on three input port nets, so the second round now routes every
-net. That build had not finished at this commit, and no final top or
-`signoff` run of it exists yet.
-
-Figures below come from the tile of commit cd80c61 and the top of commit
-1d85ca7, and the project's own checks ran on that pair.
+Figures below come from the tile of commit cd80c61 and the top built by the
+flow of commit 75378e0, with its GDS rebuilt after the fix to the GDS rule
+that `runs/navan_hash_route.rst` describes, and the
+project's own checks ran on that pair.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| 1.20 GHz (833 ps) at SS, 5% OCV, 25 ps uncertainty | tile +1.1 ps (signoff: setup passes in every mode and corner); top -55.9 ps at 14 endpoints | signoff runs |
-| Hold at FF, 8 ps uncertainty | tile +9.8 ps; top +3.0 ps (signoff: hold passes in every mode at both levels) | signoff runs |
-| Setup and hold clean in func, shift and capture | tile: yes (signoff slack, 45 of 45 items); top: setup misses in func only (44 of 45 items). Flat timing passes hold in every mode (+3 ps) and misses setup by 62 ps at SS on the same broadcast paths (open) | signoff runs, own check flat_timing |
+| 1.20 GHz (833 ps) at SS, 5% OCV, 25 ps uncertainty | tile +1.1 ps (signoff: setup passes in every mode and corner); top -9.0 ps at one endpoint (`phv_in_data[13]` to S1) | signoff runs |
+| Hold at FF, 8 ps uncertainty | tile +9.8 ps; top +0.1 ps (signoff: hold passes in every mode at both levels) | signoff runs |
+| Setup and hold clean in func, shift and capture | tile: yes (signoff slack, 45 of 45 items); top: setup misses in func only (44 of 45 items). Flat timing misses setup by 9 ps on the same path and hold by 2.3 ps into tiles 0 and 4 in func at FF, and by 0.2 ps at one tile 0 input in shift and capture (open) | signoff runs, own check flat_timing |
 | Latency at most 8 cycles, PHV aligned with results | 6 cycles | bench workload run |
 | Eight lookups a cycle | 8.000 | bench workload run |
 | Tile starting utilization 54% | 54.0% (core 109.566 x 55.080 um, outline 111.726 x 57.240 um), 58.2% final | hash_tile floorplan, own check utilization |
 | SLVT at most 25% of cells per level | 0% at both levels (no SLVT in the Vt list) | own check slvt_share |
-| Hold buffers under 8% of cell area per level | tile 1.74%, top 5.67% | own check hold_buffers |
-| Adjacent shift phases at least 2.0 ns apart at the flops | 2.056 ns, phases 1 to 2 at SS, timed flat | own check phase_separation |
+| Hold buffers under 8% of cell area per level | tile 1.74%, top 5.48% | own check hold_buffers |
+| Adjacent shift phases at least 2.0 ns apart at the flops | 2.059 ns, phases 1 to 2 at SS, timed flat | own check phase_separation |
 | At most 48 chains, balanced within 10% | 48 chains of 779 to 784 flops (0.6%), 48 lockup latches, 9 flops outside the chains | own check chains |
 | Shift simulation through every chain on every phase | 48 chains of 784 bits on the four phases, 37,632 bits checked | own check scan_shift_sim |
 | Static IR drop at most 3% per rail at 1.25x peak power | tile 0.204% VDD and 0.222% VSS against its 0.4% share; top 1.79% VDD and 1.65% VSS against its 2.0% share; shift workload 0.50% VDD and 0.44% VSS at 1.25 times its 22.3 mW, both levels together | signoff ir, own check shift_ir |
 | No control output unknown after reset (four-state) | pass | own check four_state |
-| About 207,000 placed cells | 207,464 with taps: 188,256 in the eight tiles (8 x 23,532) and 19,208 at the top (16,503 and 2,705 taps) | tile final, top final |
+| About 207,000 placed cells | 207,466 with taps: 188,256 in the eight tiles (8 x 23,532) and 19,210 at the top (16,505 and 2,705 taps) | tile final, top final |
 
 ## Open items
 
-- Setup -55.9 ps at 14 endpoints at the top (`signoff/pending`), the
-  broadcast from S1 to the delay line and to tiles 3 and 7, and one input
-  path, on the final top of commit 1d85ca7. The ECO of commit 60453bd
-  fixes the estimate of changed nets and delays the late clocks, and its
-  first round leaves -34.2 ps at the inputs into S1 (`phv_in_cfg` to
-  `cfg_s1`). Its full build, the final top and a `signoff` run of it are
-  still to come.
-- Flat timing misses setup by 62 ps on the same paths. It now agrees with
-  the top's own timing within 6 ps, since the views follow the slew at the
-  tile pins.
+- Setup -9.0 ps at one endpoint at the top (`signoff/pending`), the input
+  path from `phv_in_data[13]` through the hop decrement into S1, which
+  starts at a hold buffer that the port's hold needs. A third ECO round,
+  with the hold buffer sized for setup, was not run.
+- Flat timing misses setup by 9 ps on the same path and hold by 2.3 ps from
+  S1 into tiles 0 and 4 at FF. The ECO holds tile inputs to 12 ps on the
+  tile views, and flat timing reads them 8 to 14 ps worse, so that margin
+  needs to grow.
 - The ECO's incremental route of only the touched nets stops with
   DRT-0206 on input port nets that the round did not touch (three of them,
   1 pin not visited, in the second round of commit 60453bd). Both rounds

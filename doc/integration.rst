@@ -25,6 +25,7 @@ File                              Contents
 ``navan_hash.v``                  Netlist, tiles as ``hash_tile`` instances, no taps or fill
 ``hash_tile.v``                   The tile's netlist, for a flat netlist of the block
 ``navan_hash_SS.lib``             Timing model at SS, 0.63 V, 100 C (also TT and FF)
+``navan_hash_SS_early.lib``       Early view of the same corner, for hold (also TT and FF)
 ``navan_hash.spef``               Parasitics of the top's own nets
 ``hash_tile_SS.spef``             Parasitics of one tile (the same for every corner)
 ``navan_hash_func.sdc``           Constraints of func, also shift and capture
@@ -37,9 +38,32 @@ driver of ours. Setup and hold at each data input are tables of the slew at
 the pin (5 to 320 ps). A model takes one slew at every input, so we write
 one for each slew and ``flow/common/merge_views.py`` joins them. The input
 buffers behind the pins are about 50 ps slower at SS at 250 ps than at a
-sharp edge, which a single value at a sharp edge would hide. The tile's
-models are made the same way. The models cover func only. Shift and capture are timed on the
-netlists and SPEFs with the mode SDCs.
+sharp edge, which a single value at a sharp edge would hide. The models
+cover func only. Shift and capture are timed on the netlists and SPEFs with
+the mode SDCs.
+
+The models carry no on-chip variation in their delay arcs, so the chip's
+timing should derate them as it derates any cell. The setup and hold checks
+at the inputs already hold the block's own 5% derate, because a reader does
+not derate a check. OpenROAD's ``write_timing_model`` leaves the derate out
+of every arc, so ``flow/navan_hash/views.tcl`` times each input from a sharp
+``core_clk`` edge with and without the derate, and the difference is added
+to its checks (22 to 27 ps of hold at FF on ``phv_in_data``, 38 to 47 ps of
+setup at SS).
+
+An output has one arc in the model, at its late arrival. Read the early
+view with ``read_liberty -min`` (or the chip's equivalent) so that hold at
+the neighbours' inputs sees the early arrival. Its output arcs give the
+early arrival with no load at every load, since a load only delays the
+output, and its transitions are those with no load. The model's own arcs
+include the 5 fF port load of the SDC, and a reader's load comes on top of
+it, which errs late. Compared with the block itself at no load (see the
+run record *Hand-off timing models*), the late view is 4 to 21 ps late at
+the outputs, the early view and the input checks agree within 0.1 ps, and
+a load beyond the extracted port net was not compared. The tile's models
+have no derate in their checks and no early view. The top's flow and
+sign-off read them, and a change would rebuild the top, so flat timing
+covers the difference there (about 11 ps of hold at a tile input).
 
 The SDCs are the project's mode constraints as the final layout resolves them.
 Port delays count from a named reference register at the mean clock arrival

@@ -8,8 +8,9 @@ TOP_SDC := constraints/navan_hash_common.sdc constraints/navan_hash_func.sdc \
 	constraints/navan_hash_shift.sdc constraints/navan_hash_capture.sdc
 TOP_SETTINGS := flow/navan_hash/settings.tcl
 TOP_VIEWS := $(TOP)/views
+TOP_TIMING_VIEWS := $(foreach corner,SS TT FF,$(TOP_VIEWS)/navan_hash_$(corner).lib $(TOP_VIEWS)/navan_hash_$(corner)_early.lib)
 TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/,navan_hash.lef navan_hash.v navan_hash.gds navan_hash.spef \
-	navan_hash_SS.lib navan_hash_TT.lib navan_hash_FF.lib navan_hash_func.sdc navan_hash_shift.sdc navan_hash_capture.sdc)
+	navan_hash_func.sdc navan_hash_shift.sdc navan_hash_capture.sdc) $(TOP_TIMING_VIEWS)
 
 # Eight threads at this level
 TOP_THREADS := 8
@@ -142,15 +143,23 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP)/6_final.def $(HASH_TILE_GDS)
 # reference registers and latencies that the mode files measure on the
 # final layout. The SPEF holds the top's own nets; the tiles' are in the
 # tile views.
-$(addprefix $(TOP_VIEWS)/,navan_hash_SS.lib navan_hash_TT.lib navan_hash_FF.lib) &: $(TOP)/6_final.odb \
-		flow/navan_hash/views.tcl flow/common/merge_views.py $(TOP_SETTINGS) $(TOP_SDC) $(TOP_TILE)
+# The early view of each corner serves hold (read_liberty -min).
+$(TOP_TIMING_VIEWS) &: $(TOP)/6_final.odb flow/navan_hash/views.tcl flow/common/merge_views.py \
+		flow/navan_hash/early_view.py $(TOP_SETTINGS) $(TOP_SDC) $(TOP_TILE)
 	@mkdir -p $(TOP_VIEWS)
 	for corner in SS TT FF; do \
-		LEVEL_BUILD=$(TOP) HASH_TILE_VIEWS=$(HASH_TILE_VIEWS) VIEW_CORNER=$$corner VIEW_SLEWS="$(VIEW_SLEWS)" $(TOP_OPENROAD) \
-			-log $(TOP)/logs/6_view_$$corner.log flow/navan_hash/views.tcl > /dev/null \
-			|| { grep -E "ERROR|Error" $(TOP)/logs/6_view_$$corner.log | tail -5; exit 1; }; \
+		for unloaded in 0 1; do \
+			log=$(TOP)/logs/6_view_$${corner}_$$unloaded.log; \
+			LEVEL_BUILD=$(TOP) HASH_TILE_VIEWS=$(HASH_TILE_VIEWS) VIEW_CORNER=$$corner VIEW_UNLOADED=$$unloaded \
+				VIEW_SLEWS="$(VIEW_SLEWS)" $(TOP_OPENROAD) -log $$log flow/navan_hash/views.tcl > /dev/null \
+				|| { grep -E "ERROR|Error" $$log | tail -5; exit 1; }; \
+		done; \
 		$(PYTHON) flow/common/merge_views.py --out $(TOP_VIEWS)/navan_hash_$$corner.lib \
+			--corrections $(TOP)/view_slews/navan_hash_$${corner}_derate.txt \
 			$(foreach slew,$(VIEW_SLEWS),$(slew)=$(TOP)/view_slews/navan_hash_$${corner}_$(slew).lib); \
+		$(PYTHON) flow/navan_hash/early_view.py --out $(TOP_VIEWS)/navan_hash_$${corner}_early.lib \
+			--arrivals $(TOP)/view_slews/navan_hash_$${corner}_early.txt \
+			--unloaded $(TOP)/view_slews/navan_hash_$${corner}_unloaded.lib $(TOP_VIEWS)/navan_hash_$$corner.lib; \
 	done
 
 $(TOP_VIEWS)/navan_hash_%.sdc: $(TOP)/6_final.odb flow/navan_hash/mode_sdc.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_TILE)

@@ -27,21 +27,89 @@ read_spef $build/6_final.spef
 
 # Constraints
 # write_timing_model counts a port's driving cell into every arc, so the
-# driving cells of the SDC are left out of the view.
+# driving cells of the SDC are left out of the view. The unloaded session
+# leaves out the port loads too.
+set unloaded [expr {[info exists ::env(VIEW_UNLOADED)] && $::env(VIEW_UNLOADED)}]
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
+if {$unloaded} {
+    rename set_load sdc_set_load
+    proc set_load {args} {}
+}
 set ::clock_tree_built 1
 read_sdc constraints/navan_hash_func.sdc
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
+if {$unloaded} {
+    rename set_load {}
+    rename sdc_set_load set_load
+}
+file mkdir $build/view_slews
+
+# Early arrival at the outputs
+# The model gives each output one arc, at its late arrival, and times the
+# wire to the port with the SDC's 5 fF load, which errs late, so it serves
+# setup. For hold, the early view gives each output its early arrival with
+# no load, at every load, since a load only delays it. The early view's
+# transitions come from a model written without the port loads, in a
+# session of its own, because the tool keeps the first load that it sees.
+if {$unloaded} {
+    write_timing_model -library_name navan_hash_${process}_unloaded -cell_name navan_hash \
+        $build/view_slews/navan_hash_${process}_unloaded.lib
+    set_timing_derate -early 1.0
+    set_timing_derate -late 1.0
+    set early [open $build/view_slews/navan_hash_${process}_early.txt w]
+    foreach port [all_outputs] {
+        set arrivals {}
+        foreach edge {rise fall} {
+            set path [find_timing_paths -${edge}_to $port -path_delay min]
+            lappend arrivals [get_property [lindex [get_property $path points] end] arrival]
+        }
+        puts $early [format "%s %.4f %.4f" [get_full_name $port] {*}$arrivals]
+    }
+    close $early
+    exit
+}
 
 # One model for each slew at the data inputs, joined by merge_views.py into
 # checks that follow the slew at the pin. test_mode stays out, because its
 # slew reaches the clock muxes' outputs and so the clock arcs.
 set data_inputs [delete_from_list [all_inputs] [get_ports {core_clk test_clk test_mode}]]
-file mkdir $build/view_slews
 foreach slew $::env(VIEW_SLEWS) {
     set_input_transition $slew $data_inputs
     write_timing_model -library_name navan_hash_$process -cell_name navan_hash \
         $build/view_slews/navan_hash_${process}_$slew.lib
 }
+
+# Derate of the input checks
+# write_timing_model leaves set_timing_derate out of every arc. A reader
+# derates the model's delay arcs as it does any cell's, but not its setup
+# and hold checks, so each check gets what the block's own 5% costs it.
+# That is timed from a sharp core_clk edge at the port with no input delay,
+# once with the SDC's derates and once without.
+set checked_inputs [get_ports {phv_in_* scan_in[*]}]
+set_input_delay 0 -clock core_clk $checked_inputs
+proc input_slacks {inputs} {
+    set slacks {}
+    foreach port $inputs {
+        dict set slacks [get_full_name $port] [list [get_property $port slack_max] [get_property $port slack_min]]
+    }
+    return $slacks
+}
+set derated {}
+foreach slew $::env(VIEW_SLEWS) {
+    set_input_transition $slew $checked_inputs
+    dict set derated $slew [input_slacks $checked_inputs]
+}
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set corrections [open $build/view_slews/navan_hash_${process}_derate.txt w]
+foreach slew $::env(VIEW_SLEWS) {
+    set_input_transition $slew $checked_inputs
+    dict for {name slacks} [input_slacks $checked_inputs] {
+        lassign [dict get $derated $slew $name] setup hold
+        lassign $slacks nominal_setup nominal_hold
+        puts $corrections [format "%s %s %.4f %.4f" $name $slew [expr {$nominal_setup - $setup}] [expr {$nominal_hold - $hold}]]
+    }
+}
+close $corrections

@@ -1,0 +1,100 @@
+Hand-off timing models
+======================
+
+The top's timing models are what chip integration times the block with, so
+we compared them with the block itself. The models of the top built by the
+flow of commit 6a3fd73 were 15 to 44 ps optimistic at every input and 17 to
+45 ps optimistic in hold at every output. The views now carry the derate in
+the input checks and come with an early view for hold, and they agree with
+the block within 0.1 ps where a comparison can be made.
+
+What the model writer leaves out
+--------------------------------
+
+``write_timing_model`` ignores ``set_timing_derate``. The tile's FF model at
+an input slew of 50 ps, written from the final tile with the SDC's 0.95 and
+1.05, with 1.0, and with 0.90 and 1.10, came out the same apart from the
+library name. A reader derates a model's delay arcs like any cell's, but not
+its setup and hold checks, so the checks at the inputs lack 5% of the clock
+and data paths inside the block.
+
+That explains most of the gap between the tile views and flat timing at tile
+0's ``phv_data[194]`` (11.1 ps of hold at FF, in *navan-hash top routing*,
+section Third round). The view misses 5% of the clock path to
+``u_input.phv_s2[194]`` (134 to 136 ps) and of the 12.8 ps input buffer,
+about 7.4 ps. The views are also written from a sharp clock edge at ``clk``,
+and the top's tree delivers 14.5 ps of slew there at FF. In the tile alone,
+the clock reaches that flop at 132.5 ps with a sharp edge, 134.8 ps at 10
+ps of slew and 136.8 ps at 20 ps, so about 3.2 ps later. Together that is
+about 10.6 of the 11.1 ps.
+
+Each output has one arc, at its late arrival, so hold at the outputs read
+from the model was 17 to 30 ps optimistic at FF.
+
+OpenSTA and port loads
+----------------------
+
+On a port whose net has extracted parasitics, OpenSTA ignores a
+``set_load`` below the net's own capacitance and replaces the extracted
+network by the load above it. At ``result_index[83]`` (FF, 19.5 fF net), the
+output buffer saw 19.5 fF and the wire added 39.7 ps at loads of 5, 10 and
+19 fF, and at 21 fF the buffer saw 21.0 fF and the wire added nothing. A
+second ``set_load`` in the same session is not seen by the model writer
+either: a model written after ``set_load 0`` kept the 5 fF arcs.
+
+So the block's SDC load of 5 fF is not added on the long result nets in the
+flow's or sign-off's timing. The late model, which does include it, is at
+most 21 ps later than the block at SS, and the worst result port has 57.4 ps
+of setup at SS on the flow's extraction, so no port fails with it.
+
+Changes
+-------
+
+``flow/navan_hash/views.tcl`` now does three things more at each corner.
+
+* After the models, it times every data input (``phv_in_*``, ``scan_in``)
+  from a sharp ``core_clk`` edge with no input delay, at each of the six
+  slews, with the SDC's derates and without. ``merge_views.py`` adds the
+  difference in slack to the input's setup and hold (FF: 22 to 27 ps of hold
+  on ``phv_in_data``; SS: 38 to 47 ps of setup).
+* In a second session, with the SDC's port loads left out, it writes a model
+  without loads and the early arrival of every output with no load.
+* ``flow/navan_hash/early_view.py`` writes ``navan_hash_CORNER_early.lib``
+  from the late view, with each output's delay at its early arrival for
+  every load and its transitions from the model without loads.
+
+The late views' output arcs are unchanged, and the tile's views are
+unchanged, because the top's flow reads them.
+
+Comparison
+----------
+
+A netlist that holds one ``navan_hash`` instance was timed in OpenSTA on the
+views (``read_liberty -max`` the view, ``-min`` the early view, propagated
+clocks, 5% derate, 8 and 25 ps uncertainty, a sharp ``core_clk`` edge, zero
+input and output delays, no port load, input slew 50 ps). The routed top of
+the flow of commit 6a3fd73 was timed the same way with its cells, the
+tile views, the flow's extraction and the SDC's derates. The table gives the
+model's slack minus the block's over every input (562) and every PHV and
+result output (746). A positive figure is optimistic.
+
+=========== ================ ================ ================ ================
+Corner      Input setup      Input hold       Output setup     Output hold
+=========== ================ ================ ================ ================
+FF before   +15.5 to +25.6   +15.8 to +25.5   -18.6 to -4.3    +17.0 to +29.8
+FF after    0.0              0.0              -18.6 to -4.3    0.0
+SS before   +24.7 to +43.2   +25.5 to +44.0   -20.5 to -7.4    +32.3 to +45.3
+SS after    0.0              0.0              -20.5 to -7.4    0.0
+=========== ================ ================ ================ ================
+
+At FF, inputs also agreed within 0.01 ps at a slew of 200 ps and with a
+port load of 5 and 20 fF on the outputs. Outputs with a load were not
+compared, because OpenSTA does not add a load below the extracted net's
+capacitance (see above), so the block gives no reference there. The TT
+views, the ``scan_out`` ports and the shift and capture modes were not
+compared. The comparison was run by hand from a scratch folder and is not
+part of ``make``.
+
+The views were rebuilt with ``make navan_hash-views`` on the final top of
+the flow of commit 6a3fd73 (all 794 outputs moved, 1,124 checks corrected in
+each corner). No layout changed.

@@ -85,10 +85,18 @@ flow of commit 6a3fd73, and the project's own checks ran on that pair.
   that round only counts slew and load violations (none) and leaves them to
   sign-off. The cause was not found.
 - Flat timing reads hold at the tile inputs up to 14 ps worse than the tile
-  views (11.1 ps at one input of tile 0 of the final top). About 7 ps of it
-  is the 5% derate on the tile's own clock path, which the views seem to
-  leave out; the rest was not traced. The ECO covers it with a 24 ps margin
-  on the views.
+  views (11.1 ps at one input of tile 0 of the final top). The tile views'
+  checks leave out the 5% derate of the tile's own paths, because
+  OpenROAD's `write_timing_model` ignores derates (about 7.4 ps there), and
+  take the clock pin's slew as a sharp edge (about 3.2 ps). The top's views
+  now add the derate to their input checks and come with early views for
+  hold (`runs/handoff_views.rst`), but the tile's views are unchanged,
+  because the top's flow reads them and a change rebuilds the top. The ECO
+  covers the gap with a 24 ps margin on the views, and flat timing passes.
+- The block's SDC puts 5 fF on every output port, which OpenSTA does not
+  add where the extracted port net is larger (every long result net). The
+  late timing model, which includes it, is at most 21 ps later than the
+  block, and the worst result port has 57.4 ps of setup at SS.
 - The tile's flow report reads setup -1.9 ps on one `rst_n` path where
   sign-off reads +1.1 ps on its own extraction of the same layout.
 - No mutant survives at either level (30 of 30 caught at each), but the

@@ -91,7 +91,9 @@ flow of commit 6a3fd73, and the project's own checks ran on that pair.
   views (11.1 ps at one input of tile 0 of the final top). The tile views'
   checks leave out the 5% derate of the tile's own paths, because
   OpenROAD's `write_timing_model` ignores derates (about 7.4 ps there), and
-  take the clock pin's slew as a sharp edge (about 3.2 ps). The top's views
+  take the clock pin's slew as a sharp edge (about 3.2 ps). Their outputs
+  have one arc each, at the late arrival, which at FF is up to 9.3 ps after
+  the early one. The top's views
   now add the derate to their input checks and come with early views for
   hold (`runs/handoff_views.rst`), but the tile's views are unchanged,
   because the top's flow reads them and a change rebuilds the top. The ECO

@@ -80,9 +80,9 @@ flow of commit 6a3fd73, and the project's own checks ran on that pair.
   1 pin not visited, in the second round of commit 60453bd). Every round
   therefore routes every net again, which takes about 70 minutes a round.
   The cause in the router was not found. An incremental route of the final
-  top with one net's wires removed still worked through the whole die in
-  its first iteration (60% after 30 minutes on four threads, 49 violations)
-  and was stopped, so how much an incremental round would save is open.
+  top with one internal net's wires removed ended clean, without DRT-0206,
+  but it worked through the whole die twice and took 74 minutes on six
+  threads, so an incremental round would save little.
 - The third ECO round's last `repair_design` stopped with RSZ-0074 on a net
   that the round had not changed (its global route reached 1 of 2 pins), so
   that round only counts slew and load violations (none) and leaves them to

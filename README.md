@@ -86,7 +86,10 @@ flow of commit 6a3fd73, and the project's own checks ran on that pair.
 - The third ECO round's last `repair_design` stopped with RSZ-0074 on a net
   that the round had not changed (its global route reached 1 of 2 pins), so
   that round only counts slew and load violations (none) and leaves them to
-  sign-off. The cause was not found.
+  sign-off. Called before the round's edits, `repair_design` passes, and
+  the net's pins and guides stay as they were, so an edit elsewhere leaves
+  its incremental global route incomplete. The cause in the tool was not
+  found.
 - Flat timing reads hold at the tile inputs up to 14 ps worse than the tile
   views (11.1 ps at one input of tile 0 of the final top). The tile views'
   checks leave out the 5% derate of the tile's own paths, because

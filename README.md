@@ -28,12 +28,13 @@ pass on that pair: on the tile of commit cd80c61 (last run with the
 configuration of commit 5df0735, which adds the tile's own testbench), and on
 the top built by the flow of commit 6a3fd73 on that tile's views. The block
 is **not yet signed off** by the release run, because those builds were made
-stage by stage in one build folder and `make signoff` has not yet run from a
-clean checkout at this commit. The stages are redone when the content of
-their inputs changes and repeat exactly at the pinned eight threads, so that
-run is expected to rebuild the same layouts. The third ECO round, run twice
-from the same input, wrote byte-identical databases; the whole run has not
-yet shown it.
+stage by stage in one build folder. The release run, `make signoff` on a
+fresh clone of commit 603a78f, has so far rebuilt the tile and the top
+through its first ECO round identical to those builds (as DEF where a
+database's bytes differ, SPEF and GDS apart from their dates), and the
+release tile gives SIGNOFF PASS with the same figures. The run had not
+reached the top's sign-off when these figures were written
+(`runs/release.rst`).
 
 The RTL is frozen at commit 788a95c: the RTL in `rtl/` has not changed since
 commit 46d2de7, and no run of the first full pass called for a change. Later
@@ -73,8 +74,10 @@ flow of commit 6a3fd73, and the project's own checks ran on that pair.
 
 ## Open items
 
-- The release run, `make signoff` from a clean checkout, has not been run at
-  this commit. It takes about 9 hours on eight threads.
+- The release run, `make signoff` from a clean clone of commit 603a78f, has
+  not finished. It takes about 9 hours on eight threads, and it had reached
+  the top's second ECO round, identical to the signed-off build so far.
+  Later commits change only documents and the top's hand-off timing views.
 - The ECO's incremental route of only the touched nets stops with
   DRT-0206 on input port nets that the round did not touch (three of them,
   1 pin not visited, in the second round of commit 60453bd). Every round

@@ -63,10 +63,14 @@ SHIFT_SAIF := $(OWN_OUT)/scan_shift_sim/shift.saif
 
 .PHONY: signoff own-checks test-own-checks $(addprefix check-,$(OWN_CHECKS)) $(addprefix test-check-,$(OWN_CHECKS))
 
+# A release run judges the release bars, with nothing left open. Give
+# SIGNOFF_RELEASE= to see every check while something is still pending.
+SIGNOFF_RELEASE ?= --release
+
 signoff: $(LEVELS)
 	status=0; \
-	signoff run signoff/hash_tile.toml -j $(OWN_THREADS) --out $(SIGNOFF_TILE) || status=1; \
-	signoff run signoff/navan_hash.toml -j $(OWN_THREADS) --out $(SIGNOFF_TOP) || status=1; \
+	signoff run signoff/hash_tile.toml $(SIGNOFF_RELEASE) -j $(OWN_THREADS) --out $(SIGNOFF_TILE) || status=1; \
+	signoff run signoff/navan_hash.toml $(SIGNOFF_RELEASE) -j $(OWN_THREADS) --out $(SIGNOFF_TOP) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

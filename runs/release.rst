@@ -2,10 +2,28 @@ Release run
 ===========
 
 The release run is ``make signoff`` on a fresh clone of the repository with
-an empty build folder. It was started on a clone of commit 603a78f, whose
-flow and constraints are those of the signed-off builds, on eight threads.
-Later commits change only documents and the top's hand-off timing views,
-which no stage or ``signoff`` check reads.
+an empty build folder. Since commit a5126d8, ``make signoff`` gives
+``signoff run`` the ``--release`` flag at both levels. A release runs every
+check, leaves nothing open, and counts only the design's own testbench for
+the mutant and coverage checks, not an extra bench such as the tile's own.
+
+The run was started on a clone of commit 603a78f, whose flow and
+constraints are those of the signed-off builds, on eight threads. It
+stopped with the end of a working session in the top's second ECO round.
+The clone was then brought to commit be01e32, which changes only
+documents and the top's hand-off timing views, and ``make signoff`` went on
+from the first unfinished stage. The changed view merge script rewrote the
+tile's Liberty views with the same content, so no stage of the top was
+redone.
+
+To finish within a working session, the steps of the ``signoff`` target were
+then run as separate commands on the same build folder, from a clone of
+commit a5126d8. The tile's ``signoff run --release`` ran while the top's
+last ECO round was built, the top's ran once the top's views were written,
+and ``make own-checks`` ran last, with ``SIGNOFF_TILE`` pointed at the
+tile's output folder and eight threads. The ``make signoff`` of the earlier
+clone was stopped at the start of its own ``signoff`` step, which lacked
+the flag.
 
 Each stage's output was compared with the same file of the stage-by-stage
 build that passed sign-off. A database that differs in its bytes was
@@ -13,8 +31,8 @@ written out as DEF from both builds and compared again, a SPEF without its
 date line, and a GDS record by record without the dates of its library and
 cells.
 
-Progress
---------
+Stages
+------
 
 ============================ ============= ========================================
 Stage                        Finished      Against the signed-off build
@@ -28,31 +46,73 @@ hash_tile views              00:54         LEF, netlist and Liberty the same
 navan_hash synthesis to GR   01:05         the same
 navan_hash detailed route    02:21         the same, SPEF the same
 navan_hash first ECO round   03:43         the same, SPEF the same
-navan_hash second ECO round  running       \-
+navan_hash second ECO round  07:53         the same, SPEF the same
+navan_hash third ECO round   09:33         the same
+navan_hash final and GDS     09:35         the same, SPEF the same, GDS the same
+navan_hash views             09:38         LEF, netlist, SDC and Liberty the same, SPEF and GDS the same
 ============================ ============= ========================================
 
-Times are those of the output files. The run started at 22:49, the tile
-took two hours from an empty folder, and the top's detailed route and
-first ECO round took 76 and 82 minutes.
+Times are those of the output files (22:50 on the first day to the next
+morning). The tile took two hours from an empty folder. The top's detailed
+route and first ECO round took 76 and 82 minutes. The second and third ECO
+rounds took 130 and 100 minutes, up to 40% longer than in the stage-by-stage
+build for the same routing iterations, while sign-off runs shared the
+machine. The views of the top are compared with those that the flow of
+commit be01e32 wrote from the stage-by-stage build.
 
-The release tile was also given to ``signoff run signoff/hash_tile.toml -j
-4`` with its own output folder while the top was built. It gives the
-figures of the signed-off tile:
+Sign-off
+--------
+
+Both levels pass with ``--release``. The tile's run took 54 minutes on
+three cores while the top was built, and the top's took 26 minutes on
+twelve:
 
 .. code-block:: text
 
-   PASS  slack        45 of 45 items passed, 1642 s
-   PASS  drc          3 of 3 items passed, 2456 s
+   signoff run signoff/hash_tile.toml --release -j 3 --out build/signoff/hash_tile_release
+   PASS  slack        45 of 45 items passed, 2483 s
+   PASS  mutants      2 of 2 items passed, 3265 s
+           note: survivor 27 (all): rtl/tile_input.sv:23: u_config.rst_n stuck at 1 in 'if (!rst_n) begin', in the logic of u_input.cfg_read_s2
+   PASS  record       18 of 18 items passed, 0 s
    figures: ... setup_slack_ns=0.001133 hold_slack_ns=0.009752 timed_endpoints=29656 ...
-   SIGNOFF PASS hash_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS hash_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
-The clone stands outside the project's checkout, where ``signoff`` finds
-no lock to compare the limits with, so lock reads not applicable. The limit
-files of the clone are those of the checkout, whose ``signoff run --only
-lock`` passes at both levels.
+   signoff run signoff/navan_hash.toml --release -j 12 --out build/signoff/navan_hash
+   PASS  slack        45 of 45 items passed, 615 s
+   PASS  ir           2 of 2 items passed, 1192 s
+   PASS  mutants      2 of 2 items passed, 1324 s
+   PASS  drc          3 of 3 items passed, 1552 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... power_mw=123.62 period_ns=0.833 setup_slack_ns=0 hold_slack_ns=0.008069 timed_endpoints=39364 ...
+   SIGNOFF PASS navan_hash: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The run was in the top's second ECO round when this record was written. If
-it stops before the end, ``make signoff`` in the same folder goes on from
-the first unfinished stage, because every finished stage keeps its stamp.
-The block is signed off only when that run gives SIGNOFF PASS at both
-levels and the project's own checks pass.
+At a release the tile's mutant figure is that of the top's workload test
+alone, 29 of 30 (96.7% against the bar of 85%). The survivor is caught by
+the tile's own testbench, which a release does not count, and the top
+cannot reach it (``runs/verification.rst``). The top's figure is 30 of 30.
+The ``lock`` check passed at both levels, and ``record`` found every main
+figure within 2% of ``runs/signoff.csv``.
+
+The project's own checks, ``make own-checks`` on the two output folders,
+all pass:
+
+.. code-block:: text
+
+   UTILIZATION PASS: hash_tile 54.00% to 58.23%, navan_hash 66.99% to 68.47% (hash_tile starts at 54% +- 0.5 by target)
+   SLVT_SHARE PASS: hash_tile 0.0%, navan_hash 0.0% SLVT (at most 25%)
+   HOLD_BUFFERS PASS: hash_tile 1.74%, navan_hash 6.21% of cell area in hold buffers (instances named hold<N>, eco_hold_<N> and eco_third_hold_<N>), under 8% by target
+   PHASE_SEPARATION PASS: closest phases 1 to 2 at slow, 2.049 ns apart (at least 2.0 ns)
+   CHAINS PASS: 48 chains of 779 to 784 flops (0.6% apart), 48 lockup latches, 9 flops outside the chains, crossings none
+   FLAT_TIMING PASS: 3 modes at slow and fast, worst hold 0.006 ns (func fast), worst setup 0.000 ns (func slow)
+   SCAN_SHIFT_SIM PASS: 48 chains, 784 bits each, 37632 bits checked
+   SHIFT_IR PASS: VDD 0.50%, VSS 0.44% at 1.25 times the shift power, at most 3.0% per rail
+   FOUR-STATE PASS
+
+They took 30 minutes on eight threads. The IR maps that they wrote in the
+clone are the same as those in the repository, and the chain map differs
+only in the name of the tile's folder in its header line.
+
+The same two ``--release`` runs were also made on the stage-by-stage build,
+with four cores each, before the release build was finished. They gave
+SIGNOFF PASS with the same figures (tile 27 passed, top 30 passed, in 54 and
+83 minutes).

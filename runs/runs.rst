@@ -52,5 +52,5 @@ navan_hash   \-       third round     \-      \-      \-     \-       \-    \-  
 navan_hash   \-       third round     \-      \-      \-     \-       \-    \-           navan_hash_route.rst, stopped (ODB-0368)
 navan_hash   6a3fd73  ECO, final      +10.2   0       +8.1   \-       0     2,604 um2    navan_hash_route.rst, third round
 hash_tile    603a78f  ECO, final      -1.9    -2      +9.8   \-       0     3,514 um2    release.rst, clean clone
-navan_hash   603a78f  first ECO round \-      \-      \-     \-       0     \-           release.rst, clean clone, as before
+navan_hash   be01e32  ECO, final      +10.2   0       +8.1   \-       0     2,604 um2    release.rst, clean clone, as 6a3fd73
 ============ ======== =============== ======= ======= ====== ======== ===== ============ ===========================

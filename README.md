@@ -23,26 +23,24 @@ functional and shift workloads at both levels are in `doc/ir`, drawn by
 
 ## Status
 
-`signoff run` gives SIGNOFF PASS at both levels, and the project's own checks
-pass on that pair: on the tile of commit cd80c61 (last run with the
-configuration of commit 5df0735, which adds the tile's own testbench), and on
-the top built by the flow of commit 6a3fd73 on that tile's views. The block
-is **not yet signed off** by the release run, because those builds were made
-stage by stage in one build folder. The release run, `make signoff` on a
-fresh clone of commit 603a78f, has so far rebuilt the tile and the top
-through its first ECO round identical to those builds (as DEF where a
-database's bytes differ, SPEF and GDS apart from their dates), and the
-release tile gives SIGNOFF PASS with the same figures. The run had not
-reached the top's sign-off when these figures were written
-(`runs/release.rst`).
+The block is signed off. The release run, `make signoff` on a fresh clone
+with an empty build folder, gives SIGNOFF PASS with `signoff run --release`
+at both levels, and the project's own checks pass on that pair. The run was
+started at commit 603a78f and finished at commit a5126d8, whose flow and
+constraints are the same, and its last steps were run as separate commands
+to fit a working session (`runs/release.rst`). Every stage's output equals
+that of the stage-by-stage build that passed sign-off first, the tile of
+commit cd80c61 and the top built by the flow of commit 6a3fd73: the top's
+databases byte for byte, the tile's at least as DEF, and SPEF and GDS files
+apart from their dates.
 
 The RTL is frozen at commit 788a95c: the RTL in `rtl/` has not changed since
 commit 46d2de7, and no run of the first full pass called for a change. Later
 changes to it go through the ECO flow.
 
-The top was last built from synthesis by the flow of commit 1d85ca7, on the
-views of the tile of commit cd80c61, whose setup and hold at each input are
-tables of the slew at the pin. Its first two ECO rounds were run by the flow
+The stage-by-stage top was built from synthesis by the flow of commit
+1d85ca7, on the views of the tile of commit cd80c61, whose setup and hold at
+each input are tables of the slew at the pin. Its first two ECO rounds were run by the flow
 of commit 75378e0. They keep the extraction and estimate only the nets they
 change, and they delay the clocks of tiles 3 and 7 and of late D2 flops,
 whose outputs have 400 ps to spare. They ended 9.0 ps short on one input
@@ -52,8 +50,9 @@ gives every tile input under 24 ps of hold on the views a hold cell, since
 flat timing reads those inputs up to 14 ps worse. Every round routes every
 net again. The causes and the runs are in `runs/navan_hash_route.rst`.
 
-Figures below come from the tile of commit cd80c61 and the top built by the
-flow of commit 6a3fd73, and the project's own checks ran on that pair.
+Figures below come from the release run of commit a5126d8, whose tile and
+top equal the tile of commit cd80c61 and the top built by the flow of commit
+6a3fd73. The signoff runs are its `signoff run --release` at each level.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
@@ -74,10 +73,6 @@ flow of commit 6a3fd73, and the project's own checks ran on that pair.
 
 ## Open items
 
-- The release run, `make signoff` from a clean clone of commit 603a78f, has
-  not finished. It takes about 9 hours on eight threads, and it had reached
-  the top's second ECO round, identical to the signed-off build so far.
-  Later commits change only documents and the top's hand-off timing views.
 - The ECO's incremental route of only the touched nets stops with
   DRT-0206 on input port nets that the round did not touch (three of them,
   1 pin not visited, in the second round of commit 60453bd). Every round
@@ -113,7 +108,9 @@ flow of commit 6a3fd73, and the project's own checks ran on that pair.
 - No mutant survives at either level (30 of 30 caught at each), but the
   tile's last survivor is caught only by the tile's own testbench, an extra
   bench that `signoff` does not count at a release, where the tile's figure
-  is 29 of 30 (`runs/verification.rst`).
+  is 29 of 30 (96.7% against the bar of 85%). The top cannot reach it,
+  because it resets the tile's read strobe together with the tile
+  (`runs/verification.rst`).
 
 ## Using the repository
 
@@ -126,7 +123,7 @@ Verilator 5, Icarus Verilog, KLayout and Python 3.11.
 |---|---|
 | `make ci` | The test command (run by `.ci/run`): `signoff run` lock, design, bench, coverage and mutants at both levels, the tile flow from a clean build through placement, `signoff run --early` on the placed tile and on the top's netlist, and the floorplan and scan check with its failing case |
 | `make` | Both levels from RTL to GDS and the hand-off views of both, tile first |
-| `make signoff` | Everything `make` builds, `signoff run` on both levels, and the project's own checks |
+| `make signoff` | Everything `make` builds, `signoff run --release` on both levels, and the project's own checks (`SIGNOFF_RELEASE=` drops the flag for a working run) |
 | `make test-own-checks` | Each own check on its bad input in tests/cases, which must fail |
 | `make hash_tile-place`, `make navan_hash-place` | One level through placement |
 | `make hash_tile-views`, `make navan_hash-views` | A level's hand-off views (doc/integration.rst) |

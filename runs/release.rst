@@ -9,14 +9,14 @@ the mutant and coverage checks, not an extra bench such as the tile's own.
 
 The run was started on a clone of commit 603a78f, whose flow and
 constraints are those of the signed-off builds, on eight threads. It
-stopped with the end of a working session in the top's second ECO round.
+was stopped in the top's second ECO round.
 The clone was then brought to commit be01e32, which changes only
 documents and the top's hand-off timing views, and ``make signoff`` went on
 from the first unfinished stage. The changed view merge script rewrote the
 tile's Liberty views with the same content, so no stage of the top was
 redone.
 
-To finish within a working session, the steps of the ``signoff`` target were
+To save time, the steps of the ``signoff`` target were
 then run as separate commands on the same build folder, from a clone of
 commit a5126d8. The tile's ``signoff run --release`` ran while the top's
 last ECO round was built, the top's ran once the top's views were written,

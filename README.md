@@ -28,7 +28,7 @@ with an empty build folder, gives SIGNOFF PASS with `signoff run --release`
 at both levels, and the project's own checks pass on that pair. The run was
 started at commit 603a78f and finished at commit a5126d8, whose flow and
 constraints are the same, and its last steps were run as separate commands
-to fit a working session (`runs/release.rst`). Every stage's output equals
+to save time (`runs/release.rst`). Every stage's output equals
 that of the stage-by-stage build that passed sign-off first, the tile of
 commit cd80c61 and the top built by the flow of commit 6a3fd73: the top's
 databases byte for byte, the tile's at least as DEF, and SPEF and GDS files

@@ -150,14 +150,17 @@ module navan_hash_tb;
 
   // random stimulus
 
-  function automatic bit [PHV_BITS-1:0] random_phv();
+  // Functions that read no module state are kept out of line. Verilator
+  // otherwise copies them into every caller, and the test sequence became
+  // one coroutine of 160,000 lines of C++ that took six minutes to compile.
+  function automatic bit [PHV_BITS-1:0] random_phv(); /*verilator no_inline_task*/
     bit [PHV_BITS-1:0] data;
     for (int w = 0; w < PHV_BITS / 32; w++)
       data[32*w +: 32] = $urandom();
     return data;
   endfunction
 
-  function automatic int pick(int low, int high);
+  function automatic int pick(int low, int high); /*verilator no_inline_task*/
     return low + int'($urandom_range(high - low));
   endfunction
 
@@ -204,7 +207,7 @@ module navan_hash_tb;
   bit started;
   bit reset_acting;
 
-  function automatic bit [31:0] word_mask(int address);
+  function automatic bit [31:0] word_mask(int address); /*verilator no_inline_task*/
     if (address == ADDR_CONTROL)
       return 32'h1;
     if (address == ADDR_SELECT)
@@ -221,11 +224,11 @@ module navan_hash_tb;
   endfunction
 
   // lookups read these words through the hash
-  function automatic bit hash_word(int address);
+  function automatic bit hash_word(int address); /*verilator no_inline_task*/
     return address != ADDR_CONTROL && word_mask(address) != 0;
   endfunction
 
-  function automatic bit late_word(int address);
+  function automatic bit late_word(int address); /*verilator no_inline_task*/
     return address > ADDR_KEY_MASK + 2;
   endfunction
 
@@ -258,7 +261,7 @@ module navan_hash_tb;
     return hash;
   endfunction
 
-  function automatic int ring_slot(int sample);
+  function automatic int ring_slot(int sample); /*verilator no_inline_task*/
     return (sample + 64 * RING) % RING;
   endfunction
 
@@ -420,7 +423,7 @@ module navan_hash_tb;
   bit [STIMULUS_BITS-1:0] golden_stimulus [GOLDEN_ROWS];
   bit [EXPECTED_BITS-1:0] golden_expected [GOLDEN_ROWS];
 
-  function automatic string slot_text(bit valid, bit cfg, bit [7:0] results);
+  function automatic string slot_text(bit valid, bit cfg, bit [7:0] results); /*verilator no_inline_task*/
     return $sformatf("valid %0b cfg %0b result_valid %02h", valid, cfg, results);
   endfunction
 
@@ -582,7 +585,7 @@ module navan_hash_tb;
   endtask
 
   function automatic bit [PHV_BITS-1:0] command_phv(bit [1:0] opcode, bit [3:0] hop, int tile,
-                                                    int address, bit [31:0] value);
+                                                    int address, bit [31:0] value); /*verilator no_inline_task*/
     bit [PHV_BITS-1:0] data = random_phv();
     data[15:0] = {opcode, hop, 3'(tile), 7'(address)};
     data[47:16] = value;
@@ -618,7 +621,7 @@ module navan_hash_tb;
 
   // random register contents and addresses
 
-  function automatic int random_address();
+  function automatic int random_address(); /*verilator no_inline_task*/
     case ($urandom_range(4))
       0: return ADDR_CONTROL;
       1: return ADDR_SELECT;
@@ -628,12 +631,12 @@ module navan_hash_tb;
     endcase
   endfunction
 
-  function automatic int unmapped_address();
+  function automatic int unmapped_address(); /*verilator no_inline_task*/
     int choice = pick(0, ADDRESSES - COLUMN_END);
     return choice == 0 ? 7 : COLUMN_END + choice - 1;
   endfunction
 
-  function automatic bit [31:0] random_value(int address);
+  function automatic bit [31:0] random_value(int address); /*verilator no_inline_task*/
     if (address == ADDR_CONTROL)
       return {$urandom_range(1) == 0 ? 31'(0) : 31'($urandom()), $urandom_range(3) != 0};
     return $urandom();
@@ -1404,7 +1407,7 @@ module navan_hash_tb;
   int                    chains_seen_edge;
   logic [TOP_CHAINS-1:0] scan_out_last = '0;
 
-  function automatic int chain_phase(int chain);
+  function automatic int chain_phase(int chain); /*verilator no_inline_task*/
     return (chain / 6) % 4;
   endfunction
 
@@ -1509,7 +1512,7 @@ module navan_hash_tb;
   // write data phv_data[47:16] at every edge. The PHVs hold one word in
   // containers 1 and 2, and the seeds are written to that word first, so the
   // seed check does not rest on the clock gates.
-  function automatic bit [PHV_BITS-1:0] held_word_phv(bit [31:0] word);
+  function automatic bit [PHV_BITS-1:0] held_word_phv(bit [31:0] word); /*verilator no_inline_task*/
     bit [PHV_BITS-1:0] data = random_phv();
     data[47:16] = word;
     return data;

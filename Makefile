@@ -55,16 +55,28 @@ include flow/common/signoff.mk
 
 all: $(LEVELS)
 
-# The README's test command. The flow runs from a clean build folder, and
-# every step runs even after another failed, so that one run shows all.
-# The top's netlist is checked on the provisional tile views, because the
-# real ones take the tile's whole flow.
+# The README's test command. The two levels' function checks and the tile's
+# flow run side by side, each into its own log, and the logs are printed in
+# that order once all three have ended. The flow runs from a clean build
+# folder, and every step runs even after another failed, so that one run
+# shows all. The top's netlist is checked on the provisional tile views,
+# because the real ones take the tile's whole flow.
 CI_FUNCTION := lock,design,bench,coverage,mutants
+CI_LOGS := build/ci
 
 ci:
+	mkdir -p $(CI_LOGS)
 	status=0; \
-	signoff run signoff/navan_hash.toml --only $(CI_FUNCTION) -j 4 --out build/signoff/navan_hash.ci || status=1; \
-	signoff run signoff/hash_tile.toml --only $(CI_FUNCTION) -j 4 --out build/signoff/hash_tile.ci || status=1; \
-	$(MAKE) $(addprefix clean-,$(CI_CLEAN)) && $(MAKE) $(CI_FLOW) || status=1; \
-	$(MAKE) -k $(CI_CHECKS) HASH_TILE_VIEWS=build/navan_hash/provisional || status=1; \
+	signoff run signoff/navan_hash.toml --only $(CI_FUNCTION) -j 4 --out build/signoff/navan_hash.ci \
+		> $(CI_LOGS)/navan_hash.log 2>&1 & top=$$!; \
+	signoff run signoff/hash_tile.toml --only $(CI_FUNCTION) -j 4 --out build/signoff/hash_tile.ci \
+		> $(CI_LOGS)/hash_tile.log 2>&1 & tile=$$!; \
+	{ flow=0; \
+	  $(MAKE) $(addprefix clean-,$(CI_CLEAN)) && $(MAKE) $(CI_FLOW) || flow=1; \
+	  $(MAKE) -k $(CI_CHECKS) HASH_TILE_VIEWS=build/navan_hash/provisional || flow=1; \
+	  exit $$flow; } > $(CI_LOGS)/flow.log 2>&1 & flow=$$!; \
+	wait $$top || status=1; \
+	wait $$tile || status=1; \
+	wait $$flow || status=1; \
+	cat $(CI_LOGS)/navan_hash.log $(CI_LOGS)/hash_tile.log $(CI_LOGS)/flow.log; \
 	exit $$status

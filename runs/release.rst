@@ -116,3 +116,31 @@ The same two ``--release`` runs were also made on the stage-by-stage build,
 with four cores each, before the release build was finished. They gave
 SIGNOFF PASS with the same figures (tile 27 passed, top 30 passed, in 54 and
 83 minutes).
+
+Repeated with the new testbench
+-------------------------------
+
+Commit 9f68bda keeps the pure functions of the top's testbench out of line
+in Verilator, which shortens its compilation and changes no run's output
+(``runs/verification.rst``). The bench is an input of the bench, coverage,
+mutant and gate-level checks, so both ``--release`` runs were repeated at
+commit 1aa4415 on the stage-by-stage build, side by side on four and eight
+cores. Both pass with the figures above, in 22 and 27 minutes:
+
+.. code-block:: text
+
+   signoff run signoff/hash_tile.toml --release -j 4 --out build/signoff/hash_tile_release_tb
+   PASS  gatesim      2 of 2 items passed, 1089 s
+   PASS  mutants      2 of 2 items passed, 1308 s
+           note: survivor 27 (all): rtl/tile_input.sv:23: u_config.rst_n stuck at 1 in 'if (!rst_n) begin', in the logic of u_input.cfg_read_s2
+   figures: ... setup_slack_ns=0.001133 hold_slack_ns=0.009752 timed_endpoints=29656 ...
+   SIGNOFF PASS hash_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+   signoff run signoff/navan_hash.toml --release -j 8 --out build/signoff/navan_hash_release_tb
+   PASS  gatesim      22 of 22 items passed, 785 s
+   PASS  mutants      2 of 2 items passed, 1043 s
+   PASS  drc          3 of 3 items passed, 1619 s
+   figures: ... power_mw=123.62 period_ns=0.833 setup_slack_ns=0 hold_slack_ns=0.008069 timed_endpoints=39364 ...
+   SIGNOFF PASS navan_hash: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The project's own checks do not read this testbench and were not run again.

@@ -471,3 +471,40 @@ In RTL simulation the block always leaves reset at edge 4 after the release, so
 the case in ``reset_release`` never sees the edge-5 side of the interface's
 freedom, and it sends nothing at edge 4. The tile's own testbench runs one seed,
 in func only, with ``scan_en`` low.
+
+
+
+Compile time of the testbench
+-----------------------------
+
+The test command took 51 minutes on an idle machine (``make ci`` from a
+clean clone at commit cc81c4e), against the 20 minutes that CI aims at, and
+the load stayed near one core for most of it. Nearly all of the time went to
+C++ compilation of the top's testbench, which ``signoff`` builds once for the
+runs, once for coverage and once or twice for the mutants, at each level.
+Verilator had copied every task and function into the test sequence at each
+call, so the sequence was one coroutine of 162,283 lines, and GCC took about
+6.5 minutes over its file.
+
+Functions that read no module state now carry Verilator's
+``no_inline_task``. Tasks cannot, because they wait on ``core_clk`` and
+Verilator does not take a task out of line that names a module signal. The
+coroutine fell to 92,598 lines and one build of the bench to about 2.2
+minutes. The eleven runs print the same lines as before, apart from the
+source path, compared run by run against the binary of the earlier bench.
+``make ci`` also runs the two levels' function checks and the tile's flow
+side by side now, each into its own log.
+
+======================================= ====================== ===================
+``make ci`` from a clean clone          commit cc81c4e         commit 1aa4415
+======================================= ====================== ===================
+Wall time                               3,055 s                465 s
+Top: bench, coverage, mutants           1,046, 1,048, 1,640 s  236, 236, 463 s
+Tile: bench, coverage, mutants          835, 835, 1,148 s      350, 350, 365 s
+======================================= ====================== ===================
+
+The times of one level's checks overlap, because ``signoff`` runs them side
+by side. Both runs passed every check. In the second, 30 of 30 mutants were
+caught and lines and branches were 100% covered at each level, as in the
+CI runs before the change. The release runs of both levels were repeated
+with the new bench (see the release record).

@@ -32,7 +32,10 @@ to save time (`runs/release.rst`). Every stage's output equals
 that of the stage-by-stage build that passed sign-off first, the tile of
 commit cd80c61 and the top built by the flow of commit 6a3fd73: the top's
 databases byte for byte, the tile's at least as DEF, and SPEF and GDS files
-apart from their dates.
+apart from their dates. Commit 9f68bda then shortened the compilation of the
+top's testbench without changing any run's output, and both `--release` runs
+were repeated on the signed-off build at commit 1aa4415 with the same
+figures.
 
 The RTL is frozen at commit 788a95c: the RTL in `rtl/` has not changed since
 commit 46d2de7, and no run of the first full pass called for a change. Later
@@ -121,7 +124,7 @@ Verilator 5, Icarus Verilog, KLayout and Python 3.11.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (run by `.ci/run`): `signoff run` lock, design, bench, coverage and mutants at both levels, the tile flow from a clean build through placement, `signoff run --early` on the placed tile and on the top's netlist, and the floorplan and scan check with its failing case |
+| `make ci` | The test command (run by `.ci/run`), about 8 minutes: `signoff run` lock, design, bench, coverage and mutants at both levels, side by side with the tile flow from a clean build through placement, then `signoff run --early` on the placed tile and on the top's netlist, and the floorplan and scan check with its failing case |
 | `make` | Both levels from RTL to GDS and the hand-off views of both, tile first |
 | `make signoff` | Everything `make` builds, `signoff run --release` on both levels, and the project's own checks (`SIGNOFF_RELEASE=` drops the flag for a working run) |
 | `make test-own-checks` | Each own check on its bad input in tests/cases, which must fail |

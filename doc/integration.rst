@@ -24,6 +24,7 @@ File                              Contents
 ``navan_hash.lef``                Abstract: outline, signal pins, M9 supply pins, obstructions
 ``navan_hash.v``                  Netlist, tiles as ``hash_tile`` instances, no taps or fill
 ``hash_tile.v``                   The tile's netlist, for a flat netlist of the block
+``hash_tile_SS_derated.lib``      The tile's timing model (also TT and FF, and ``_early``)
 ``navan_hash_SS.lib``             Timing model at SS, 0.63 V, 100 C (also TT and FF)
 ``navan_hash_SS_early.lib``       Early view of the same corner, for hold (also TT and FF)
 ``navan_hash.spef``               Parasitics of the top's own nets
@@ -60,10 +61,17 @@ include the 5 fF port load of the SDC, and a reader's load comes on top of
 it, which errs late. Compared with the block itself at no load (see the
 run record *Hand-off timing models*), the late view is 4 to 21 ps late at
 the outputs, the early view and the input checks agree within 0.1 ps, and
-a load beyond the extracted port net was not compared. The tile's models
-have no derate in their checks and no early view. The top's flow and
-sign-off read them, and a change would rebuild the top, so flat timing
-covers the difference there (about 11 ps of hold at a tile input).
+a load beyond the extracted port net was not compared.
+
+The tile's models are written in the same way. ``hash_tile_SS_derated.lib``
+holds the tile's derate in its input checks, and ``hash_tile_SS_early.lib``
+moves each output arc earlier by the difference between its late and early
+arrival at no load, which keeps the arc's load dependence. The top's
+sign-off and the top's models read these two. ``hash_tile_SS.lib``, with
+neither correction, is the view that the top's flow was built on and still
+reads, because a change to it rebuilds the top. The tile's models take its
+clock pin as a sharp edge, so hold at a tile input reads about 3 ps better
+on them than in flat timing.
 
 The SDCs are the project's mode constraints as the final layout resolves them.
 Port delays count from a named reference register at the mean clock arrival

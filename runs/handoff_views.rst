@@ -63,8 +63,8 @@ Changes
   from the late view, with each output's delay at its early arrival for
   every load and its transitions from the model without loads.
 
-The late views' output arcs are unchanged, and the tile's views are
-unchanged, because the top's flow reads them.
+The late views' output arcs are unchanged. The tile's views got the same
+two corrections later (section Tile views below).
 
 Comparison
 ----------
@@ -98,3 +98,59 @@ part of ``make``.
 The views were rebuilt with ``make navan_hash-views`` on the final top of
 the flow of commit 6a3fd73 (all 794 outputs moved, 1,124 checks corrected in
 each corner). No layout changed.
+
+
+Tile views
+----------
+
+The tile's views had the same two faults, and the top's sign-off and the
+top's own views read them. The top's flow reads them too, so we left
+``hash_tile_CORNER.lib`` as it is, since a change to it rebuilds the top
+from synthesis, and added two views beside it:
+
+* ``hash_tile_CORNER_derated.lib``: ``flow/hash_tile/views.tcl`` times each
+  data input from a sharp ``clk`` edge with and without the SDC's derates,
+  and ``merge_views.py`` adds the difference to the checks. At FF that is
+  7.0 to 9.0 ps of hold and 6.8 to 9.2 ps of setup on ``phv_data``, and at
+  SS 11.3 to 14.7 and 10.7 to 14.1 ps. ``scan_en``, whose tree is the
+  deepest, gets the most (42.0 to 44.6 ps of setup at SS).
+* ``hash_tile_CORNER_early.lib``: the derated view with each output's delay
+  tables moved by its late minus its early arrival, both at no load and
+  without derate (``flow/hash_tile/early_view.py``; up to 9.3 ps at FF,
+  12.9 at TT and 19.5 at SS). A shift keeps the tables' load dependence,
+  which is right here because the early and late paths of an output end in
+  the same output buffer.
+
+``signoff/navan_hash.toml`` now gives sign-off the derated views at SS and
+TT and the early view at FF, and the top's ``views.tcl`` reads the derated
+view for its models and the early view for its early arrivals. The top's
+flow still reads the first views.
+
+The tiles' pins of the final top (flow of commit 6a3fd73) were timed in
+OpenSTA with the extraction of sign-off's release run and the func SDC, on
+the first and the new FF views, from a scratch folder. Flat timing is the
+project's own check of the release run.
+
+=================================== =========== ============ ========
+Hold at FF in func, ps              First view  Derated view Flat
+=================================== =========== ============ ========
+``u_tile_0/phv_data[194]``          17.1        9.8          6.0
+``u_tile_4/phv_data[194]``          17.4        10.0         6.5
+``u_tile_0/phv_data[187]``          18.3        10.8         7.7
+``u_tile_7/scan_in[3]``             19.1        9.0          6.2
+Worst from a tile output            22.6        15.5         \-
+=================================== =========== ============ ========
+
+The gap to flat timing falls from 11 to 13 ps to 2.8 to 3.8 ps, which is
+about what the sharp clock edge at ``clk`` was found to cost above (3.2 ps).
+That part is left in the views and covered by flat timing. At SS, setup
+into the tiles fell from 37.6 to 24.9 ps at the worst pin
+(``u_tile_3/phv_data[370]``). The early view also serves setup at FF, where
+it reads paths from a tile up to 9.3 ps early. The worst such path has
+120.3 ps.
+
+The top's views were written again with ``make navan_hash-views``. Only the
+checks of the 48 ``scan_in`` ports moved, because every chain starts in a
+tile. Their setup and hold grew by 8.9 to 10.4 ps at FF and by 15.1 to 17.7
+ps at SS. No layout changed.
+

@@ -144,3 +144,28 @@ cores. Both pass with the figures above, in 22 and 27 minutes:
    SIGNOFF PASS navan_hash: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The project's own checks do not read this testbench and were not run again.
+
+Top sign-off on the tile's derated views
+----------------------------------------
+
+The top's sign-off now reads the tile's derated views at SS and TT and its
+early view at FF (*Hand-off timing models*, section Tile views). The tile's
+layout and its first views did not change, so only the top's ``--release``
+run was repeated, on the stage-by-stage build, on seven cores and seven
+threads. It passes in 29 minutes with the same figures. The one item that
+moved is setup at FF, whose worst path starts in a tile:
+
+.. code-block:: text
+
+   signoff run signoff/navan_hash.toml --release -j 7 --out build/signoff/navan_hash_release_views
+   PASS  slack        45 of 45 items passed, 428 s
+   PASS  drc          3 of 3 items passed, 1638 s
+   figures: ... power_mw=123.62 period_ns=0.833 setup_slack_ns=0 hold_slack_ns=0.008069 timed_endpoints=39364 ...
+   SIGNOFF PASS navan_hash: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+   setup/func/FF   0.11078 ns -> 0.12026 ns, u_tile_7/scan_out[0] to scan_lockup_42/D
+
+The worst hold at every corner stays on a path between two top flops
+(8.1 ps at FF), and the paths into and out of the tiles keep at least 9.0
+ps of hold at FF on the new views. The project's own checks read netlists
+and parasitics, not the tile's Liberty, and were not run again.

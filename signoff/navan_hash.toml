@@ -31,11 +31,14 @@ modes = ["func"]
 input_ns = [0.0, 0.333]
 output_ns = [0.0, 0.333]
 
+# The tile's checks hold its own derate. At FF its outputs are at their early
+# arrival, for hold, which reads setup at FF up to 9.3 ps early on paths
+# from a tile; flat timing reads both at both corners.
 [[macro]]
 name = "hash_tile"
 lef = "$tile/hash_tile.lef"
 gds = "$tile/hash_tile.gds"
-lib = { slow = "$tile/hash_tile_SS.lib", typical = "$tile/hash_tile_TT.lib", fast = "$tile/hash_tile_FF.lib" }
+lib = { slow = "$tile/hash_tile_SS_derated.lib", typical = "$tile/hash_tile_TT_derated.lib", fast = "$tile/hash_tile_FF_early.lib" }
 
 # Resets
 [[crossing]]

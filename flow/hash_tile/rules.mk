@@ -7,8 +7,9 @@ TILE_RTL := $(call design_files,designs/hash_tile.json)
 TILE_SDC := constraints/hash_tile_func.sdc constraints/hash_tile_shift.sdc constraints/hash_tile_capture.sdc
 TILE_SETTINGS := flow/hash_tile/settings.tcl
 TILE_VIEWS := $(TILE)/views
+TILE_TIMING_VIEWS := $(foreach corner,SS TT FF,$(addprefix $(TILE_VIEWS)/hash_tile_$(corner),.lib _derated.lib _early.lib))
 TILE_VIEW_FILES := $(addprefix $(TILE_VIEWS)/,hash_tile.lef hash_tile.v hash_tile.gds \
-	hash_tile_SS.lib hash_tile_TT.lib hash_tile_FF.lib hash_tile_SS.spef hash_tile_TT.spef hash_tile_FF.spef)
+	hash_tile_SS.spef hash_tile_TT.spef hash_tile_FF.spef) $(TILE_TIMING_VIEWS)
 
 LEVELS += hash_tile
 CI_CLEAN += hash_tile
@@ -97,15 +98,24 @@ $(TILE)/6_final.gds: $(TILE)/6_final.odb $(TILE)/6_final.def $(TILE)/klayout.lyt
 # Liberty limit of 320
 VIEW_SLEWS := 5 25 50 100 200 320
 
-$(addprefix $(TILE_VIEWS)/,hash_tile_SS.lib hash_tile_TT.lib hash_tile_FF.lib) &: $(TILE)/6_final.spef \
-		flow/hash_tile/views.tcl flow/common/merge_views.py $(TILE_SETTINGS) constraints/hash_tile_func.sdc
+# hash_tile_CORNER.lib is the view that the top's flow reads. The derated
+# view adds the tile's own derate to the input checks, and the early view
+# also moves each output to its early arrival, for hold. The top's
+# sign-off and hand-off views read those two.
+$(TILE_TIMING_VIEWS) &: $(TILE)/6_final.spef flow/hash_tile/views.tcl flow/common/merge_views.py \
+		flow/hash_tile/early_view.py $(TILE_SETTINGS) constraints/hash_tile_func.sdc
 	@mkdir -p $(TILE_VIEWS)
 	for corner in SS TT FF; do \
 		LEVEL_BUILD=$(TILE) VIEW_CORNER=$$corner VIEW_SLEWS="$(VIEW_SLEWS)" $(OPENROAD) -log $(TILE)/logs/6_view_$$corner.log \
 			flow/hash_tile/views.tcl > /dev/null \
 			|| { grep -E "ERROR|Error" $(TILE)/logs/6_view_$$corner.log | tail -5; exit 1; }; \
-		$(PYTHON) flow/common/merge_views.py --out $(TILE_VIEWS)/hash_tile_$$corner.lib \
-			$(foreach slew,$(VIEW_SLEWS),$(slew)=$(TILE)/view_slews/hash_tile_$${corner}_$(slew).lib); \
+		models="$(foreach slew,$(VIEW_SLEWS),$(slew)=$(TILE)/view_slews/hash_tile_$${corner}_$(slew).lib)"; \
+		$(PYTHON) flow/common/merge_views.py --out $(TILE_VIEWS)/hash_tile_$$corner.lib $$models; \
+		$(PYTHON) flow/common/merge_views.py --out $(TILE_VIEWS)/hash_tile_$${corner}_derated.lib \
+			--corrections $(TILE)/view_slews/hash_tile_$${corner}_derate.txt $$models; \
+		$(PYTHON) flow/hash_tile/early_view.py --out $(TILE_VIEWS)/hash_tile_$${corner}_early.lib \
+			--arrivals $(TILE)/view_slews/hash_tile_$${corner}_arrivals.txt \
+			$(TILE_VIEWS)/hash_tile_$${corner}_derated.lib; \
 	done
 
 $(TILE_VIEWS)/hash_tile.lef $(TILE_VIEWS)/hash_tile.v &: $(TILE)/6_final.odb flow/hash_tile/abstract.tcl

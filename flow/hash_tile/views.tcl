@@ -66,3 +66,52 @@ puts $figures [format "clock_max_ps %.1f" [tcl::mathfunc::max {*}$arrivals]]
 puts $figures [format "clock_skew_ps %.1f" [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
 puts $figures [format "clock_pin_slew_ps %.1f" [tcl::mathfunc::max {*}$slews]]
 close $figures
+
+# Derate of the input checks
+# write_timing_model leaves set_timing_derate out of every arc. The top's
+# timing derates the model's delay arcs like any cell's, but not its setup
+# and hold checks, so each check gets what the tile's own 5% costs it,
+# timed from a sharp clk edge with no input delay, with and without the
+# SDC's derates.
+set_input_delay 0 -clock core_clk $data_inputs
+proc input_slacks {inputs} {
+    set slacks {}
+    foreach port $inputs {
+        dict set slacks [get_full_name $port] [list [get_property $port slack_max] [get_property $port slack_min]]
+    }
+    return $slacks
+}
+set derated {}
+foreach slew $::env(VIEW_SLEWS) {
+    set_input_transition $slew $data_inputs
+    dict set derated $slew [input_slacks $data_inputs]
+}
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set corrections [open $::env(LEVEL_BUILD)/view_slews/hash_tile_${process}_derate.txt w]
+foreach slew $::env(VIEW_SLEWS) {
+    set_input_transition $slew $data_inputs
+    dict for {name slacks} [input_slacks $data_inputs] {
+        lassign [dict get $derated $slew $name] setup hold
+        lassign $slacks nominal_setup nominal_hold
+        puts $corrections [format "%s %s %.4f %.4f" $name $slew [expr {$nominal_setup - $setup}] [expr {$nominal_hold - $hold}]]
+    }
+}
+close $corrections
+
+# Early and late arrival at the outputs
+# The model gives each output one arc, at its late arrival. The early view
+# moves it by the difference to the early arrival, both without derate or
+# load, as the reader adds its own.
+set arrivals [open $::env(LEVEL_BUILD)/view_slews/hash_tile_${process}_arrivals.txt w]
+foreach port [all_outputs] {
+    set times {}
+    foreach delay {min max} {
+        foreach edge {rise fall} {
+            set path [find_timing_paths -${edge}_to $port -path_delay $delay]
+            lappend times [get_property [lindex [get_property $path points] end] arrival]
+        }
+    }
+    puts $arrivals [format "%s %.4f %.4f %.4f %.4f" [get_full_name $port] {*}$times]
+}
+close $arrivals

@@ -21,6 +21,8 @@ TOP_OPENROAD := openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 # the planned tile instead, for work on the top ahead of the tile.
 HASH_TILE_VIEWS ?= $(TILE_VIEWS)
 TOP_TILE := $(addprefix $(HASH_TILE_VIEWS)/,hash_tile.lef hash_tile_SS.lib hash_tile_TT.lib hash_tile_FF.lib)
+# Sign-off and the top's own views read the tile's derated and early views
+TOP_TILE_TIMING := $(foreach corner,SS TT FF,$(addprefix $(HASH_TILE_VIEWS)/hash_tile_$(corner),_derated.lib _early.lib))
 
 # The tile's chains, as its scan stage stitched them
 HASH_TILE_CHAINS ?= $(TILE)/reports/chains.tsv
@@ -43,13 +45,18 @@ navan_hash-final: $(TOP)/6_final.gds runs/navan_hash_route.png doc/chain_map.rst
 navan_hash-views: $(TOP_VIEW_FILES)
 
 # The whole sign-off run
-navan_hash-signoff: navan_hash-final
+navan_hash-signoff: navan_hash-final $(TOP_TILE_TIMING)
 	signoff run signoff/navan_hash.toml -j $(TOP_THREADS) --out build/signoff/navan_hash
 
-# Provisional tile views at the planned size, from the package's WAYS
-$(addprefix $(TOP)/provisional/,hash_tile.lef hash_tile_SS.lib hash_tile_TT.lib hash_tile_FF.lib) &: \
-		flow/navan_hash/provisional_tile.py rtl/navan_pkg.sv
+# Provisional tile views at the planned size, from the package's WAYS. They
+# have no paths inside, so the derated and early views are the same files.
+PROVISIONAL_TIMING := $(foreach corner,SS TT FF,$(addprefix $(TOP)/provisional/hash_tile_$(corner),.lib _derated.lib _early.lib))
+$(TOP)/provisional/hash_tile.lef $(PROVISIONAL_TIMING) &: flow/navan_hash/provisional_tile.py rtl/navan_pkg.sv
 	$(PYTHON) flow/navan_hash/provisional_tile.py --package rtl/navan_pkg.sv --out $(TOP)/provisional
+	for corner in SS TT FF; do \
+		cp $(TOP)/provisional/hash_tile_$$corner.lib $(TOP)/provisional/hash_tile_$${corner}_derated.lib; \
+		cp $(TOP)/provisional/hash_tile_$$corner.lib $(TOP)/provisional/hash_tile_$${corner}_early.lib; \
+	done
 
 # Synthesis
 $(TOP)/stamps/1_synth: FORCE $(TOP_TILE)
@@ -145,7 +152,7 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP)/6_final.def $(HASH_TILE_GDS)
 # tile views.
 # The early view of each corner serves hold (read_liberty -min).
 $(TOP_TIMING_VIEWS) &: $(TOP)/6_final.odb flow/navan_hash/views.tcl flow/common/merge_views.py \
-		flow/navan_hash/early_view.py $(TOP_SETTINGS) $(TOP_SDC) $(TOP_TILE)
+		flow/navan_hash/early_view.py $(TOP_SETTINGS) $(TOP_SDC) $(TOP_TILE) $(TOP_TILE_TIMING)
 	@mkdir -p $(TOP_VIEWS)
 	for corner in SS TT FF; do \
 		for unloaded in 0 1; do \
@@ -194,10 +201,10 @@ $(TOP)/reports/4_place.png: $(TOP)/4_place.odb flow/common/placement_image.py
 	$(PYTHON) flow/common/placement_image.py $(TOP)/reports/4_place_cells.tsv $(TOP)/reports/4_place_worst_path.txt $@
 
 # Constraints and taps before routing, on the placed top or on its netlist
-navan_hash-early: $(TOP)/4_place.odb
+navan_hash-early: $(TOP)/4_place.odb $(TOP_TILE_TIMING)
 	signoff run signoff/navan_hash.toml --early $< -D tile=$(HASH_TILE_VIEWS) --out $(TOP)/signoff_early
 
-navan_hash-early-synth: $(TOP)/1_synth.odb
+navan_hash-early-synth: $(TOP)/1_synth.odb $(TOP_TILE_TIMING)
 	signoff run signoff/navan_hash.toml --early $(TOP)/1_synth.v -D tile=$(HASH_TILE_VIEWS) --out $(TOP)/signoff_early_synth
 
 # The bumps as sign-off's power sources, written into signoff/navan_hash.toml

@@ -22,14 +22,21 @@ foreach lib [[ord::get_db] getLibs] {
     read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
 }
-read_liberty $::env(HASH_TILE_VIEWS)/hash_tile_$process.lib
+
+# The tile's derated view for the models and the input checks, and its
+# early view for the early arrivals of the unloaded session
+set unloaded [expr {[info exists ::env(VIEW_UNLOADED)] && $::env(VIEW_UNLOADED)}]
+if {$unloaded} {
+    read_liberty $::env(HASH_TILE_VIEWS)/hash_tile_${process}_early.lib
+} else {
+    read_liberty $::env(HASH_TILE_VIEWS)/hash_tile_${process}_derated.lib
+}
 read_spef $build/6_final.spef
 
 # Constraints
 # write_timing_model counts a port's driving cell into every arc, so the
 # driving cells of the SDC are left out of the view. The unloaded session
 # leaves out the port loads too.
-set unloaded [expr {[info exists ::env(VIEW_UNLOADED)] && $::env(VIEW_UNLOADED)}]
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
 if {$unloaded} {

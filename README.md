@@ -35,7 +35,10 @@ databases byte for byte, the tile's at least as DEF, and SPEF and GDS files
 apart from their dates. Commit 9f68bda then shortened the compilation of the
 top's testbench without changing any run's output, and both `--release` runs
 were repeated on the signed-off build at commit 1aa4415 with the same
-figures.
+figures. The top's sign-off now reads the tile's derated and early timing
+views, and its `--release` run on the same build passes with the same
+figures (`runs/release.rst`, section Top sign-off on the tile's derated
+views).
 
 The RTL is frozen at commit 788a95c: the RTL in `rtl/` has not changed since
 commit 46d2de7, and no run of the first full pass called for a change. Later
@@ -91,17 +94,18 @@ top equal the tile of commit cd80c61 and the top built by the flow of commit
   the net's pins and guides stay as they were, so an edit elsewhere leaves
   its incremental global route incomplete. The cause in the tool was not
   found.
-- Flat timing reads hold at the tile inputs up to 14 ps worse than the tile
-  views (11.1 ps at one input of tile 0 of the final top). The tile views'
-  checks leave out the 5% derate of the tile's own paths, because
-  OpenROAD's `write_timing_model` ignores derates (about 7.4 ps there), and
-  take the clock pin's slew as a sharp edge (about 3.2 ps). Their outputs
-  have one arc each, at the late arrival, which at FF is up to 9.3 ps after
-  the early one. The top's views
-  now add the derate to their input checks and come with early views for
-  hold (`runs/handoff_views.rst`), but the tile's views are unchanged,
-  because the top's flow reads them and a change rebuilds the top. The ECO
-  covers the gap with a 24 ps margin on the views, and flat timing passes.
+- The top's flow was built on, and still reads, the tile's first timing
+  views, whose input checks leave out the 5% derate of the tile's own paths
+  (`write_timing_model` ignores derates) and whose outputs have only their
+  late arrival. On those views flat timing reads hold at the tile inputs up
+  to 14 ps worse, which the ECO covered with a 24 ps margin. The tile now
+  also has derated and early views, which the top's sign-off and the top's
+  own views read, and the top passes sign-off on them
+  (`runs/handoff_views.rst`, section Tile views). A change to the views
+  that the flow reads rebuilds the top from synthesis, so the flow keeps the
+  first ones until the top is built again. The new views still take the
+  tile's clock pin as a sharp edge, so hold at a tile input reads 2.8 to 3.8
+  ps better on them than in flat timing, which passes.
 - The block's SDC puts 5 fF on every output port, which OpenSTA does not
   add where the extracted port net is larger (every long result net). The
   late timing model, which includes it, is at most 21 ps later than the

@@ -39,9 +39,12 @@ driver of ours. Setup and hold at each data input are tables of the slew at
 the pin (5 to 320 ps). A model takes one slew at every input, so we write
 one for each slew and ``flow/common/merge_views.py`` joins them. The input
 buffers behind the pins are about 50 ps slower at SS at 250 ps than at a
-sharp edge, which a single value at a sharp edge would hide. The models
-cover func only. Shift and capture are timed on the netlists and SPEFs with
-the mode SDCs.
+sharp edge, which a single value at a sharp edge would hide. Every check
+and arc is also tabled by the slew at ``core_clk`` (0 to 80 ps), because
+the first buffer of the clock trunk slows with it, by about 6 ps at 40 ps
+at FF. ``flow/common/clock_slew_view.py`` joins the views written at each
+clock slew. The models cover func only. Shift and capture are timed on the
+netlists and SPEFs with the mode SDCs.
 
 The models carry no on-chip variation in their delay arcs, so the chip's
 timing should derate them as it derates any cell. The setup and hold checks
@@ -63,15 +66,16 @@ run record *Hand-off timing models*), the late view is 4 to 21 ps late at
 the outputs, the early view and the input checks agree within 0.1 ps, and
 a load beyond the extracted port net was not compared.
 
-The tile's models are written in the same way. ``hash_tile_SS_derated.lib``
-holds the tile's derate in its input checks, and ``hash_tile_SS_early.lib``
-moves each output arc earlier by the difference between its late and early
-arrival at no load, which keeps the arc's load dependence. The top's
-sign-off and the top's models read these two. ``hash_tile_SS.lib``, with
-neither correction, is the view that the top's flow was built on and still
-reads, because a change to it rebuilds the top. The tile's models take its
-clock pin as a sharp edge, so hold at a tile input reads about 3 ps better
-on them than in flat timing.
+The tile's models are written in the same way, and are also tabled by the
+slew at ``clk`` (0 to 80 ps), because the tile's clock tree starts at that
+pin. ``hash_tile_SS_derated.lib`` holds the tile's derate in its input
+checks, and ``hash_tile_SS_early.lib`` moves each output arc earlier by the
+difference between its late and early arrival at no load, which keeps the
+arc's load dependence. The top's sign-off and the top's models read these
+two, and hold at the tile inputs reads within 2 ps of flat timing on them.
+``hash_tile_SS.lib``, with a sharp clock edge and neither correction, is the
+view that the top's flow was built on and still reads, because a change to
+it rebuilds the top.
 
 The SDCs are the project's mode constraints as the final layout resolves them.
 Port delays count from a named reference register at the mean clock arrival

@@ -100,26 +100,65 @@ the flow of commit 6a3fd73 (all 794 outputs moved, 1,124 checks corrected in
 each corner). No layout changed.
 
 
+Clock slew at core_clk
+----------------------
+
+The models above were written from a sharp edge at ``core_clk``. A chip's
+clock arrives with some slew, and the block's first trunk buffer slows with
+it, which moves every arc and check. ``views.tcl`` now writes each model
+and each correction at 0, 20, 40 and 80 ps on ``core_clk`` as well, and
+``flow/common/clock_slew_view.py`` joins the four views of a corner into
+one, whose checks are tabled by the data pin's slew and the clock's, and
+whose arcs by the clock's slew and the load.
+
+We ran the comparison above again at 40 ps on ``core_clk`` (the block on
+the tile's derated and early views, section Tile views), with the views
+written before (sharp) and after (tabled). The table gives the model's
+slack minus the block's, in ps. A positive figure is optimistic.
+
+=========== ================ ================ ================ ================
+Corner      Input setup      Input hold       Output setup     Output hold
+=========== ================ ================ ================ ================
+FF sharp    -5.6             +6.2             -12.5 to +1.9    -5.6
+FF tabled   0.0              0.0              -18.7 to -4.3    0.0
+SS sharp    -9.6             +10.5            -10.0 to +3.2    -9.6
+SS tabled   0.0              0.0              -20.5 to -7.4    0.0
+=========== ================ ================ ================ ================
+
+At 0 ps the tabled views agree with the block as before. The output setup
+column keeps the late views' 5 fF load (section OpenSTA and port loads).
+The comparison was run by hand from a scratch folder, on the ports of
+``phv_in`` and the PHV and result outputs.
+
+
 Tile views
 ----------
 
-The tile's views had the same two faults, and the top's sign-off and the
-top's own views read them. The top's flow reads them too, so we left
+The tile's views had the same two faults, and a third: they take ``clk`` as
+a sharp edge, and the top's tree gives it 12 to 21 ps of slew at FF and 22
+to 38 ps at SS (tiles 3 and 7 are the slowest). At 20 ps the tile's clock
+reaches its flops about 4.5 ps later. The top's sign-off and the top's own
+views read these views. The top's flow reads them too, so we left
 ``hash_tile_CORNER.lib`` as it is, since a change to it rebuilds the top
 from synthesis, and added two views beside it:
 
-* ``hash_tile_CORNER_derated.lib``: ``flow/hash_tile/views.tcl`` times each
-  data input from a sharp ``clk`` edge with and without the SDC's derates,
-  and ``merge_views.py`` adds the difference to the checks. At FF that is
-  7.0 to 9.0 ps of hold and 6.8 to 9.2 ps of setup on ``phv_data``, and at
-  SS 11.3 to 14.7 and 10.7 to 14.1 ps. ``scan_en``, whose tree is the
-  deepest, gets the most (42.0 to 44.6 ps of setup at SS).
-* ``hash_tile_CORNER_early.lib``: the derated view with each output's delay
-  tables moved by its late minus its early arrival, both at no load and
-  without derate (``flow/hash_tile/early_view.py``; up to 9.3 ps at FF,
-  12.9 at TT and 19.5 at SS). A shift keeps the tables' load dependence,
-  which is right here because the early and late paths of an output end in
-  the same output buffer.
+* ``hash_tile_CORNER_derated.lib``: ``flow/hash_tile/views.tcl`` writes the
+  models at 0, 20, 40 and 80 ps on ``clk`` as well as at the six data slews,
+  and times each data input with and without the SDC's derates at each pair
+  of slews. ``merge_views.py`` adds the difference to the checks at each
+  clock slew, and ``flow/hash_tile/clock_slew_view.py`` joins the four
+  views into one, whose checks are tabled by both slews and whose output
+  arcs and clock tree arcs by the slew on ``clk``. The derate adds, with a
+  sharp edge, 7.0 to 9.0 ps of hold and 6.8 to 9.2 ps of setup on
+  ``phv_data`` at FF, and 11.3 to 14.7 and 10.7 to 14.1 ps at SS.
+  ``scan_en``, whose tree is the deepest, gets the most (42.0 to 44.6 ps of
+  setup at SS).
+* ``hash_tile_CORNER_early.lib``: the same, with each output's delay tables
+  moved by its late minus its early arrival, both at no load and without
+  derate (``flow/hash_tile/early_view.py``; up to 9.3 ps at FF, 12.9 at TT
+  and 19.5 at SS). A shift keeps the tables' load dependence, which is
+  right here because the early and late paths of an output end in the same
+  output buffer.
 
 ``signoff/navan_hash.toml`` now gives sign-off the derated views at SS and
 TT and the early view at FF, and the top's ``views.tcl`` reads the derated
@@ -128,29 +167,33 @@ flow still reads the first views.
 
 The tiles' pins of the final top (flow of commit 6a3fd73) were timed in
 OpenSTA with the extraction of sign-off's release run and the func SDC, on
-the first and the new FF views, from a scratch folder. Flat timing is the
-project's own check of the release run.
+the first FF view, on the derated views with a sharp ``clk`` (commit
+063c9b7) and with the clock slew tabled, from a scratch folder. Flat timing
+is the project's own check of the release run, and its figure is for the
+flop behind the pin.
 
-=================================== =========== ============ ========
-Hold at FF in func, ps              First view  Derated view Flat
-=================================== =========== ============ ========
-``u_tile_0/phv_data[194]``          17.1        9.8          6.0
-``u_tile_4/phv_data[194]``          17.4        10.0         6.5
-``u_tile_0/phv_data[187]``          18.3        10.8         7.7
-``u_tile_7/scan_in[3]``             19.1        9.0          6.2
-Worst from a tile output            22.6        15.5         \-
-=================================== =========== ============ ========
+=================================== =========== ============ ============ ========
+Hold at FF in func, ps              First view  Derated,     Derated,     Flat
+                                                sharp clk    clock slew
+=================================== =========== ============ ============ ========
+``u_tile_0/phv_data[194]``          17.1        9.8          6.5          6.0
+``u_tile_4/phv_data[194]``          17.4        10.0         7.0          6.5
+``u_tile_0/phv_data[187]``          18.3        10.8         7.5          7.7
+``u_tile_7/scan_in[3]``             19.1        9.0          4.4          6.2
+Worst from a tile output            22.6        15.5         18.4         \-
+=================================== =========== ============ ============ ========
 
-The gap to flat timing falls from 11 to 13 ps to 2.8 to 3.8 ps, which is
-about what the sharp clock edge at ``clk`` was found to cost above (3.2 ps).
-That part is left in the views and covered by flat timing. At SS, setup
-into the tiles fell from 37.6 to 24.9 ps at the worst pin
-(``u_tile_3/phv_data[370]``). The early view also serves setup at FF, where
-it reads paths from a tile up to 9.3 ps early. The worst such path has
-120.3 ps.
+The gap to flat timing falls from 11 to 13 ps to between 1.8 ps pessimistic
+and 0.5 ps optimistic. Tile 7's clock pin has the slowest edge (20.7 ps),
+and its ``scan_in`` reads pessimistic. Outputs leave later with a slow
+clock edge, so hold from the tiles grows again. At SS, setup into the tiles
+reads 37.6, 24.9 and 34.9 ps at the worst pin (``u_tile_3/phv_data[370]``),
+since the derate costs and the later capture clock gives back. The early
+view also serves setup at FF, where it reads paths from a tile up to 9.3 ps
+early. The worst such path has more than 115 ps.
 
 The top's views were written again with ``make navan_hash-views``. Only the
 checks of the 48 ``scan_in`` ports moved, because every chain starts in a
-tile. Their setup and hold grew by 8.9 to 10.4 ps at FF and by 15.1 to 17.7
-ps at SS. No layout changed.
-
+tile. Against the views before any tile correction, their hold grew by 12.2
+to 14.8 ps at FF and 22.1 to 28.4 ps at SS, and their setup by 4.8 to 7.0
+and 4.7 to 10.6 ps. No layout changed.

@@ -151,21 +151,28 @@ Top sign-off on the tile's derated views
 The top's sign-off now reads the tile's derated views at SS and TT and its
 early view at FF (*Hand-off timing models*, section Tile views). The tile's
 layout and its first views did not change, so only the top's ``--release``
-run was repeated, on the stage-by-stage build, on seven cores and seven
-threads. It passes in 29 minutes with the same figures. The one item that
-moved is setup at FF, whose worst path starts in a tile:
+run was repeated, on the stage-by-stage build, on seven cores with seven
+threads. The first repeat, at commit 063c9b7 on views that took the tile's
+``clk`` as a sharp edge, passed in 29 minutes with the figures above. The
+second, on the views tabled by the slew at ``clk`` as well, passes in 28
+minutes, and its worst hold at FF moves into a tile:
 
 .. code-block:: text
 
-   signoff run signoff/navan_hash.toml --release -j 7 --out build/signoff/navan_hash_release_views
-   PASS  slack        45 of 45 items passed, 428 s
-   PASS  drc          3 of 3 items passed, 1638 s
-   figures: ... power_mw=123.62 period_ns=0.833 setup_slack_ns=0 hold_slack_ns=0.008069 timed_endpoints=39364 ...
+   signoff run signoff/navan_hash.toml --release -j 7 --out build/signoff/navan_hash_release_clock
+   PASS  slack        45 of 45 items passed, 466 s
+   PASS  drc          3 of 3 items passed, 1490 s
+   figures: ... power_mw=123.62 period_ns=0.833 setup_slack_ns=0 hold_slack_ns=0.004369 timed_endpoints=39364 ...
    SIGNOFF PASS navan_hash: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-   setup/func/FF   0.11078 ns -> 0.12026 ns, u_tile_7/scan_out[0] to scan_lockup_42/D
+   hold/func/FF    0.008069 ns, u_delay_line.quarter[0].phv_d2[57]$_DFF_P_/QN to u_delay_line.quarter[0].phv_d2[56]$_DFF_P_/SI
+                -> 0.004369 ns, scan_in[45] to u_tile_7/scan_in[3]
+   setup/func/TT   0.035272 ns -> 0.028584 ns, u_tile_7/scan_out[1] to scan_lockup_43/D
+   setup/func/FF   0.11078 ns -> 0.11589 ns, u_tile_7/scan_out[0] to scan_lockup_42/D
 
-The worst hold at every corner stays on a path between two top flops
-(8.1 ps at FF), and the paths into and out of the tiles keep at least 9.0
-ps of hold at FF on the new views. The project's own checks read netlists
-and parasitics, not the tile's Liberty, and were not run again.
+Flat timing reads 6.2 ps of hold on that path, so the view is 1.8 ps
+pessimistic there (tile 7 has the slowest clock edge). ``signoff`` takes
+``--record`` only without ``--release``, so a working run with ``--record``
+wrote the new hold figure into ``runs/signoff.csv``.
+The project's own checks read netlists and parasitics, not the tile's
+Liberty, and were not run again.

@@ -24,7 +24,7 @@ navan_hash,core_area_um2,78527.2
 navan_hash,die_area_um2,79625.5
 navan_hash,excepted_endpoints,12
 navan_hash,exceptions,13
-navan_hash,hold_slack_ns,0.008069
+navan_hash,hold_slack_ns,0.004369
 navan_hash,max_delays_ns,3.333
 navan_hash,period_ns,0.833
 navan_hash,power_mw,123.621

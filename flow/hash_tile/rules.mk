@@ -98,24 +98,35 @@ $(TILE)/6_final.gds: $(TILE)/6_final.odb $(TILE)/6_final.def $(TILE)/klayout.lyt
 # Liberty limit of 320
 VIEW_SLEWS := 5 25 50 100 200 320
 
-# hash_tile_CORNER.lib is the view that the top's flow reads. The derated
-# view adds the tile's own derate to the input checks, and the early view
-# also moves each output to its early arrival, for hold. The top's
-# sign-off and hand-off views read those two.
+# Slews on clk of the sign-off views, in ps. The top's tree gives 12 to 38.
+VIEW_CLOCK_SLEWS := 0 20 40 80
+
+# hash_tile_CORNER.lib is the view that the top's flow reads, with clk as a
+# sharp edge. The derated view adds the tile's own derate to the input
+# checks and is tabled by the slew on clk, and the early view also moves
+# each output to its early arrival, for hold. The top's sign-off and
+# hand-off views read those two.
 $(TILE_TIMING_VIEWS) &: $(TILE)/6_final.spef flow/hash_tile/views.tcl flow/common/merge_views.py \
-		flow/hash_tile/early_view.py $(TILE_SETTINGS) constraints/hash_tile_func.sdc
+		flow/hash_tile/early_view.py flow/common/clock_slew_view.py $(TILE_SETTINGS) constraints/hash_tile_func.sdc
 	@mkdir -p $(TILE_VIEWS)
 	for corner in SS TT FF; do \
-		LEVEL_BUILD=$(TILE) VIEW_CORNER=$$corner VIEW_SLEWS="$(VIEW_SLEWS)" $(OPENROAD) -log $(TILE)/logs/6_view_$$corner.log \
-			flow/hash_tile/views.tcl > /dev/null \
+		LEVEL_BUILD=$(TILE) VIEW_CORNER=$$corner VIEW_SLEWS="$(VIEW_SLEWS)" VIEW_CLOCK_SLEWS="$(VIEW_CLOCK_SLEWS)" \
+			$(OPENROAD) -log $(TILE)/logs/6_view_$$corner.log flow/hash_tile/views.tcl > /dev/null \
 			|| { grep -E "ERROR|Error" $(TILE)/logs/6_view_$$corner.log | tail -5; exit 1; }; \
-		models="$(foreach slew,$(VIEW_SLEWS),$(slew)=$(TILE)/view_slews/hash_tile_$${corner}_$(slew).lib)"; \
-		$(PYTHON) flow/common/merge_views.py --out $(TILE_VIEWS)/hash_tile_$$corner.lib $$models; \
-		$(PYTHON) flow/common/merge_views.py --out $(TILE_VIEWS)/hash_tile_$${corner}_derated.lib \
-			--corrections $(TILE)/view_slews/hash_tile_$${corner}_derate.txt $$models; \
-		$(PYTHON) flow/hash_tile/early_view.py --out $(TILE_VIEWS)/hash_tile_$${corner}_early.lib \
-			--arrivals $(TILE)/view_slews/hash_tile_$${corner}_arrivals.txt \
-			$(TILE_VIEWS)/hash_tile_$${corner}_derated.lib; \
+		$(PYTHON) flow/common/merge_views.py --out $(TILE_VIEWS)/hash_tile_$$corner.lib \
+			$(foreach slew,$(VIEW_SLEWS),$(slew)=$(TILE)/view_slews/hash_tile_$${corner}_$(slew).lib); \
+		for clock in $(VIEW_CLOCK_SLEWS); do \
+			models="$(foreach slew,$(VIEW_SLEWS),$(slew)=$(TILE)/view_slews/hash_tile_$${corner}_$(slew)_clk$${clock}.lib)"; \
+			$(PYTHON) flow/common/merge_views.py --out $(TILE)/view_slews/hash_tile_$${corner}_clk$${clock}_derated.lib \
+				--corrections $(TILE)/view_slews/hash_tile_$${corner}_clk$${clock}_derate.txt $$models; \
+			$(PYTHON) flow/hash_tile/early_view.py --out $(TILE)/view_slews/hash_tile_$${corner}_clk$${clock}_early.lib \
+				--arrivals $(TILE)/view_slews/hash_tile_$${corner}_clk$${clock}_arrivals.txt \
+				$(TILE)/view_slews/hash_tile_$${corner}_clk$${clock}_derated.lib; \
+		done; \
+		for view in derated early; do \
+			$(PYTHON) flow/common/clock_slew_view.py --out $(TILE_VIEWS)/hash_tile_$${corner}_$$view.lib \
+				$(foreach clock,$(VIEW_CLOCK_SLEWS),$(clock)=$(TILE)/view_slews/hash_tile_$${corner}_clk$(clock)_$${view}.lib); \
+		done; \
 	done
 
 $(TILE_VIEWS)/hash_tile.lef $(TILE_VIEWS)/hash_tile.v &: $(TILE)/6_final.odb flow/hash_tile/abstract.tcl

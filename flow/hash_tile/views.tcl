@@ -67,12 +67,24 @@ puts $figures [format "clock_skew_ps %.1f" [expr {[tcl::mathfunc::max {*}$arriva
 puts $figures [format "clock_pin_slew_ps %.1f" [tcl::mathfunc::max {*}$slews]]
 close $figures
 
+# Models for the top's sign-off, tabled by the slew on clk too
+# The models above take clk as a sharp edge, and the top's tree gives it 12
+# to 38 ps, which delays every check and arc by a few ps.
+set clock_port [get_ports clk]
+foreach clock_slew $::env(VIEW_CLOCK_SLEWS) {
+    set_input_transition $clock_slew $clock_port
+    foreach slew $::env(VIEW_SLEWS) {
+        set_input_transition $slew $data_inputs
+        write_timing_model -library_name hash_tile_$process -cell_name hash_tile \
+            $::env(LEVEL_BUILD)/view_slews/hash_tile_${process}_${slew}_clk$clock_slew.lib
+    }
+}
+
 # Derate of the input checks
 # write_timing_model leaves set_timing_derate out of every arc. The top's
 # timing derates the model's delay arcs like any cell's, but not its setup
 # and hold checks, so each check gets what the tile's own 5% costs it,
-# timed from a sharp clk edge with no input delay, with and without the
-# SDC's derates.
+# timed with no input delay, with and without the SDC's derates.
 set_input_delay 0 -clock core_clk $data_inputs
 proc input_slacks {inputs} {
     set slacks {}
@@ -82,36 +94,45 @@ proc input_slacks {inputs} {
     return $slacks
 }
 set derated {}
-foreach slew $::env(VIEW_SLEWS) {
-    set_input_transition $slew $data_inputs
-    dict set derated $slew [input_slacks $data_inputs]
+foreach clock_slew $::env(VIEW_CLOCK_SLEWS) {
+    set_input_transition $clock_slew $clock_port
+    foreach slew $::env(VIEW_SLEWS) {
+        set_input_transition $slew $data_inputs
+        dict set derated $clock_slew $slew [input_slacks $data_inputs]
+    }
 }
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
-set corrections [open $::env(LEVEL_BUILD)/view_slews/hash_tile_${process}_derate.txt w]
-foreach slew $::env(VIEW_SLEWS) {
-    set_input_transition $slew $data_inputs
-    dict for {name slacks} [input_slacks $data_inputs] {
-        lassign [dict get $derated $slew $name] setup hold
-        lassign $slacks nominal_setup nominal_hold
-        puts $corrections [format "%s %s %.4f %.4f" $name $slew [expr {$nominal_setup - $setup}] [expr {$nominal_hold - $hold}]]
+foreach clock_slew $::env(VIEW_CLOCK_SLEWS) {
+    set_input_transition $clock_slew $clock_port
+    set corrections [open $::env(LEVEL_BUILD)/view_slews/hash_tile_${process}_clk${clock_slew}_derate.txt w]
+    foreach slew $::env(VIEW_SLEWS) {
+        set_input_transition $slew $data_inputs
+        dict for {name slacks} [input_slacks $data_inputs] {
+            lassign [dict get $derated $clock_slew $slew $name] setup hold
+            lassign $slacks nominal_setup nominal_hold
+            puts $corrections [format "%s %s %.4f %.4f" $name $slew [expr {$nominal_setup - $setup}] [expr {$nominal_hold - $hold}]]
+        }
     }
+    close $corrections
 }
-close $corrections
 
 # Early and late arrival at the outputs
 # The model gives each output one arc, at its late arrival. The early view
 # moves it by the difference to the early arrival, both without derate or
 # load, as the reader adds its own.
-set arrivals [open $::env(LEVEL_BUILD)/view_slews/hash_tile_${process}_arrivals.txt w]
-foreach port [all_outputs] {
-    set times {}
-    foreach delay {min max} {
-        foreach edge {rise fall} {
-            set path [find_timing_paths -${edge}_to $port -path_delay $delay]
-            lappend times [get_property [lindex [get_property $path points] end] arrival]
+foreach clock_slew $::env(VIEW_CLOCK_SLEWS) {
+    set_input_transition $clock_slew $clock_port
+    set arrivals [open $::env(LEVEL_BUILD)/view_slews/hash_tile_${process}_clk${clock_slew}_arrivals.txt w]
+    foreach port [all_outputs] {
+        set times {}
+        foreach delay {min max} {
+            foreach edge {rise fall} {
+                set path [find_timing_paths -${edge}_to $port -path_delay $delay]
+                lappend times [get_property [lindex [get_property $path points] end] arrival]
+            }
         }
+        puts $arrivals [format "%s %.4f %.4f %.4f %.4f" [get_full_name $port] {*}$times]
     }
-    puts $arrivals [format "%s %.4f %.4f %.4f %.4f" [get_full_name $port] {*}$times]
+    close $arrivals
 }
-close $arrivals

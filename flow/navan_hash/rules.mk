@@ -152,21 +152,28 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP)/6_final.def $(HASH_TILE_GDS)
 # tile views.
 # The early view of each corner serves hold (read_liberty -min).
 $(TOP_TIMING_VIEWS) &: $(TOP)/6_final.odb flow/navan_hash/views.tcl flow/common/merge_views.py \
-		flow/navan_hash/early_view.py $(TOP_SETTINGS) $(TOP_SDC) $(TOP_TILE) $(TOP_TILE_TIMING)
+		flow/navan_hash/early_view.py flow/common/clock_slew_view.py $(TOP_SETTINGS) $(TOP_SDC) \
+		$(TOP_TILE) $(TOP_TILE_TIMING)
 	@mkdir -p $(TOP_VIEWS)
 	for corner in SS TT FF; do \
 		for unloaded in 0 1; do \
 			log=$(TOP)/logs/6_view_$${corner}_$$unloaded.log; \
 			LEVEL_BUILD=$(TOP) HASH_TILE_VIEWS=$(HASH_TILE_VIEWS) VIEW_CORNER=$$corner VIEW_UNLOADED=$$unloaded \
-				VIEW_SLEWS="$(VIEW_SLEWS)" $(TOP_OPENROAD) -log $$log flow/navan_hash/views.tcl > /dev/null \
+				VIEW_SLEWS="$(VIEW_SLEWS)" VIEW_CLOCK_SLEWS="$(VIEW_CLOCK_SLEWS)" \
+				$(TOP_OPENROAD) -log $$log flow/navan_hash/views.tcl > /dev/null \
 				|| { grep -E "ERROR|Error" $$log | tail -5; exit 1; }; \
 		done; \
-		$(PYTHON) flow/common/merge_views.py --out $(TOP_VIEWS)/navan_hash_$$corner.lib \
-			--corrections $(TOP)/view_slews/navan_hash_$${corner}_derate.txt \
-			$(foreach slew,$(VIEW_SLEWS),$(slew)=$(TOP)/view_slews/navan_hash_$${corner}_$(slew).lib); \
-		$(PYTHON) flow/navan_hash/early_view.py --out $(TOP_VIEWS)/navan_hash_$${corner}_early.lib \
-			--arrivals $(TOP)/view_slews/navan_hash_$${corner}_early.txt \
-			--unloaded $(TOP)/view_slews/navan_hash_$${corner}_unloaded.lib $(TOP_VIEWS)/navan_hash_$$corner.lib; \
+		for clock in $(VIEW_CLOCK_SLEWS); do \
+			view=$(TOP)/view_slews/navan_hash_$${corner}_clk$$clock; \
+			$(PYTHON) flow/common/merge_views.py --out $$view.lib --corrections $${view}_derate.txt \
+				$(foreach slew,$(VIEW_SLEWS),$(slew)=$(TOP)/view_slews/navan_hash_$${corner}_$(slew)_clk$${clock}.lib); \
+			$(PYTHON) flow/navan_hash/early_view.py --out $${view}_early.lib --arrivals $${view}_early.txt \
+				--unloaded $(TOP)/view_slews/navan_hash_$${corner}_unloaded_clk$$clock.lib $$view.lib; \
+		done; \
+		$(PYTHON) flow/common/clock_slew_view.py --out $(TOP_VIEWS)/navan_hash_$$corner.lib \
+			$(foreach clock,$(VIEW_CLOCK_SLEWS),$(clock)=$(TOP)/view_slews/navan_hash_$${corner}_clk$(clock).lib); \
+		$(PYTHON) flow/common/clock_slew_view.py --out $(TOP_VIEWS)/navan_hash_$${corner}_early.lib \
+			$(foreach clock,$(VIEW_CLOCK_SLEWS),$(clock)=$(TOP)/view_slews/navan_hash_$${corner}_clk$(clock)_early.lib); \
 	done
 
 $(TOP_VIEWS)/navan_hash_%.sdc: $(TOP)/6_final.odb flow/navan_hash/mode_sdc.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_TILE)

@@ -60,21 +60,30 @@ file mkdir $build/view_slews
 # no load, at every load, since a load only delays it. The early view's
 # transitions come from a model written without the port loads, in a
 # session of its own, because the tool keeps the first load that it sees.
+# Each figure is taken at every slew on core_clk, whose first trunk buffer
+# slows with it, and clock_slew_view.py tables the views by that slew.
+set clock_port [get_ports core_clk]
 if {$unloaded} {
-    write_timing_model -library_name navan_hash_${process}_unloaded -cell_name navan_hash \
-        $build/view_slews/navan_hash_${process}_unloaded.lib
+    foreach clock_slew $::env(VIEW_CLOCK_SLEWS) {
+        set_input_transition $clock_slew $clock_port
+        write_timing_model -library_name navan_hash_${process}_unloaded -cell_name navan_hash \
+            $build/view_slews/navan_hash_${process}_unloaded_clk$clock_slew.lib
+    }
     set_timing_derate -early 1.0
     set_timing_derate -late 1.0
-    set early [open $build/view_slews/navan_hash_${process}_early.txt w]
-    foreach port [all_outputs] {
-        set arrivals {}
-        foreach edge {rise fall} {
-            set path [find_timing_paths -${edge}_to $port -path_delay min]
-            lappend arrivals [get_property [lindex [get_property $path points] end] arrival]
+    foreach clock_slew $::env(VIEW_CLOCK_SLEWS) {
+        set_input_transition $clock_slew $clock_port
+        set early [open $build/view_slews/navan_hash_${process}_clk${clock_slew}_early.txt w]
+        foreach port [all_outputs] {
+            set arrivals {}
+            foreach edge {rise fall} {
+                set path [find_timing_paths -${edge}_to $port -path_delay min]
+                lappend arrivals [get_property [lindex [get_property $path points] end] arrival]
+            }
+            puts $early [format "%s %.4f %.4f" [get_full_name $port] {*}$arrivals]
         }
-        puts $early [format "%s %.4f %.4f" [get_full_name $port] {*}$arrivals]
+        close $early
     }
-    close $early
     exit
 }
 
@@ -82,18 +91,21 @@ if {$unloaded} {
 # checks that follow the slew at the pin. test_mode stays out, because its
 # slew reaches the clock muxes' outputs and so the clock arcs.
 set data_inputs [delete_from_list [all_inputs] [get_ports {core_clk test_clk test_mode}]]
-foreach slew $::env(VIEW_SLEWS) {
-    set_input_transition $slew $data_inputs
-    write_timing_model -library_name navan_hash_$process -cell_name navan_hash \
-        $build/view_slews/navan_hash_${process}_$slew.lib
+foreach clock_slew $::env(VIEW_CLOCK_SLEWS) {
+    set_input_transition $clock_slew $clock_port
+    foreach slew $::env(VIEW_SLEWS) {
+        set_input_transition $slew $data_inputs
+        write_timing_model -library_name navan_hash_$process -cell_name navan_hash \
+            $build/view_slews/navan_hash_${process}_${slew}_clk$clock_slew.lib
+    }
 }
 
 # Derate of the input checks
 # write_timing_model leaves set_timing_derate out of every arc. A reader
 # derates the model's delay arcs as it does any cell's, but not its setup
 # and hold checks, so each check gets what the block's own 5% costs it.
-# That is timed from a sharp core_clk edge at the port with no input delay,
-# once with the SDC's derates and once without.
+# That is timed at the port with no input delay, once with the SDC's
+# derates and once without.
 set checked_inputs [get_ports {phv_in_* scan_in[*]}]
 set_input_delay 0 -clock core_clk $checked_inputs
 proc input_slacks {inputs} {
@@ -104,19 +116,25 @@ proc input_slacks {inputs} {
     return $slacks
 }
 set derated {}
-foreach slew $::env(VIEW_SLEWS) {
-    set_input_transition $slew $checked_inputs
-    dict set derated $slew [input_slacks $checked_inputs]
+foreach clock_slew $::env(VIEW_CLOCK_SLEWS) {
+    set_input_transition $clock_slew $clock_port
+    foreach slew $::env(VIEW_SLEWS) {
+        set_input_transition $slew $checked_inputs
+        dict set derated $clock_slew $slew [input_slacks $checked_inputs]
+    }
 }
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
-set corrections [open $build/view_slews/navan_hash_${process}_derate.txt w]
-foreach slew $::env(VIEW_SLEWS) {
-    set_input_transition $slew $checked_inputs
-    dict for {name slacks} [input_slacks $checked_inputs] {
-        lassign [dict get $derated $slew $name] setup hold
-        lassign $slacks nominal_setup nominal_hold
-        puts $corrections [format "%s %s %.4f %.4f" $name $slew [expr {$nominal_setup - $setup}] [expr {$nominal_hold - $hold}]]
+foreach clock_slew $::env(VIEW_CLOCK_SLEWS) {
+    set_input_transition $clock_slew $clock_port
+    set corrections [open $build/view_slews/navan_hash_${process}_clk${clock_slew}_derate.txt w]
+    foreach slew $::env(VIEW_SLEWS) {
+        set_input_transition $slew $checked_inputs
+        dict for {name slacks} [input_slacks $checked_inputs] {
+            lassign [dict get $derated $clock_slew $slew $name] setup hold
+            lassign $slacks nominal_setup nominal_hold
+            puts $corrections [format "%s %s %.4f %.4f" $name $slew [expr {$nominal_setup - $setup}] [expr {$nominal_hold - $hold}]]
+        }
     }
+    close $corrections
 }
-close $corrections

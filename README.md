@@ -36,9 +36,9 @@ apart from their dates. Commit 9f68bda then shortened the compilation of the
 top's testbench without changing any run's output, and both `--release` runs
 were repeated on the signed-off build at commit 1aa4415 with the same
 figures. The top's sign-off now reads the tile's derated and early timing
-views, and its `--release` run on the same build passes with the same
-figures (`runs/release.rst`, section Top sign-off on the tile's derated
-views).
+views, and its `--release` run on the same build passes, with the top's
+worst hold at FF at +4.4 ps instead of +8.1 ps (`runs/release.rst`,
+section Top sign-off on the tile's derated views).
 
 The RTL is frozen at commit 788a95c: the RTL in `rtl/` has not changed since
 commit 46d2de7, and no run of the first full pass called for a change. Later
@@ -58,12 +58,14 @@ net again. The causes and the runs are in `runs/navan_hash_route.rst`.
 
 Figures below come from the release run of commit a5126d8, whose tile and
 top equal the tile of commit cd80c61 and the top built by the flow of commit
-6a3fd73. The signoff runs are its `signoff run --release` at each level.
+6a3fd73. The signoff runs are its `signoff run --release` at each level,
+apart from the top's hold, which comes from the repeat of the top's run on
+the tile's derated views on the same build (`runs/release.rst`).
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
 | 1.20 GHz (833 ps) at SS, 5% OCV, 25 ps uncertainty | tile +1.1 ps, top +10.2 ps at its worst flop (signoff: setup passes in every mode and corner at both levels) | signoff runs |
-| Hold at FF, 8 ps uncertainty | tile +9.8 ps; top +8.1 ps (signoff: hold passes in every mode at both levels) | signoff runs |
+| Hold at FF, 8 ps uncertainty | tile +9.8 ps; top +4.4 ps at a tile's scan input, +8.1 ps on the tile's first views (signoff: hold passes in every mode at both levels) | signoff runs |
 | Setup and hold clean in func, shift and capture | yes at both levels (signoff slack: tile 45 of 45 items, top 45 of 45). Flat timing has no failing endpoint in any mode and corner, worst hold +6 ps in func at FF | signoff runs, own check flat_timing |
 | Latency at most 8 cycles, PHV aligned with results | 6 cycles | bench workload run |
 | Eight lookups a cycle | 8.000 | bench workload run |
@@ -103,9 +105,9 @@ top equal the tile of commit cd80c61 and the top built by the flow of commit
   own views read, and the top passes sign-off on them
   (`runs/handoff_views.rst`, section Tile views). A change to the views
   that the flow reads rebuilds the top from synthesis, so the flow keeps the
-  first ones until the top is built again. The new views still take the
-  tile's clock pin as a sharp edge, so hold at a tile input reads 2.8 to 3.8
-  ps better on them than in flat timing, which passes.
+  first ones until the top is built again. The new views are also tabled
+  by the slew at the tile's clock pin, and hold at the worst tile inputs
+  reads within 2 ps of flat timing on them.
 - The block's SDC puts 5 fF on every output port, which OpenSTA does not
   add where the extracted port net is larger (every long result net). The
   late timing model, which includes it, is at most 21 ps later than the

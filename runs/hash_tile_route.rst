@@ -158,11 +158,18 @@ Detailed route        -1.7      -2        +5.5     0     3,511 um2
 ECO, final            -1.9      -2        +9.8     0     3,514 um2
 ===================== ========= ========= ======== ===== ==========
 
-The flow's own extraction leaves one endpoint 1.9 ps short after the ECO, on
+The flow's final report leaves one endpoint 1.9 ps short after the ECO, on
 ``rst_n`` into ``u_config.read_group_s3[6]`` against the tile's 600 ps input
 budget. The ECO had met it by 2.1 ps with pin swaps on its estimate. Sign-off
-extracts the same layout again and reads setup at +1.1 ps, which is the
-figure that counts, so the flow's report is left as it stands. A further
+reads setup at +1.1 ps, which is the figure that counts, so the flow's report
+is left as it stands. Its data and capture paths equal sign-off's to 0.1 ps.
+The difference is the reference of the input delay, the register nearest the
+mean clock arrival (``at_mean_arrival``). The flow's report loads the slow and
+fast corners in one session and takes the register nearest the mean at both
+(``u_config.g_column[3].g_word[0].column_mask_word[3]``, 256.5 ps at SS),
+and sign-off, with SS alone, takes
+``u_hash.partial_s4[591]`` at 253.5 ps. A session of the slow corner alone on
+the flow's own extraction reads +1.1 ps with sign-off's register. A further
 round with 10 ps of setup margin was started and stopped, since sign-off
 passed without it.
 

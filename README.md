@@ -113,7 +113,13 @@ the tile's derated views on the same build (`runs/release.rst`).
   late timing model, which includes it, is at most 21 ps later than the
   block, and the worst result port has 57.4 ps of setup at SS.
 - The tile's flow report reads setup -1.9 ps on one `rst_n` path where
-  sign-off reads +1.1 ps on its own extraction of the same layout.
+  sign-off reads +1.1 ps. The data and capture paths are the same in both.
+  The input delay counts from the register nearest the mean clock arrival,
+  and the flow's report session loads the slow and fast corners together,
+  so it picks the register nearest the mean at both, 3.0 ps later at SS
+  than the one that sign-off picks at SS alone. A session with the slow
+  corner alone reads +1.1 ps on the flow's own extraction. The flow's
+  reports still time both corners in one session.
 - No mutant survives at either level (30 of 30 caught at each), but the
   tile's last survivor is caught only by the tile's own testbench, an extra
   bench that `signoff` does not count at a release, where the tile's figure

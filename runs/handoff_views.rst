@@ -5,8 +5,10 @@ The top's timing models are what chip integration times the block with, so
 we compared them with the block itself. The models of the top built by the
 flow of commit 6a3fd73 were 15 to 44 ps optimistic at every input and 17 to
 45 ps optimistic in hold at every output. The views now carry the derate in
-the input checks and come with an early view for hold, and they agree with
-the block within 0.1 ps where a comparison can be made.
+the input checks, come with an early view for hold and are tabled by the
+slew at the clock port, and they agree with the block within 0.1 ps where a
+comparison can be made. The tile's views, which the top's sign-off reads,
+got the same corrections.
 
 What the model writer leaves out
 --------------------------------
@@ -105,7 +107,7 @@ Clock slew at core_clk
 
 The models above were written from a sharp edge at ``core_clk``. A chip's
 clock arrives with some slew, and the block's first trunk buffer slows with
-it, which moves every arc and check. ``views.tcl`` now writes each model
+it, which moves every arc and check. ``flow/navan_hash/views.tcl`` now writes each model
 and each correction at 0, 20, 40 and 80 ps on ``core_clk`` as well, and
 ``flow/common/clock_slew_view.py`` joins the four views of a corner into
 one, whose checks are tabled by the data pin's slew and the clock's, and
@@ -146,7 +148,7 @@ from synthesis, and added two views beside it:
   models at 0, 20, 40 and 80 ps on ``clk`` as well as at the six data slews,
   and times each data input with and without the SDC's derates at each pair
   of slews. ``merge_views.py`` adds the difference to the checks at each
-  clock slew, and ``flow/hash_tile/clock_slew_view.py`` joins the four
+  clock slew, and ``flow/common/clock_slew_view.py`` joins the four
   views into one, whose checks are tabled by both slews and whose output
   arcs and clock tree arcs by the slew on ``clk``. The derate adds, with a
   sharp edge, 7.0 to 9.0 ps of hold and 6.8 to 9.2 ps of setup on

@@ -31,9 +31,9 @@ modes = ["func"]
 input_ns = [0.0, 0.333]
 output_ns = [0.0, 0.333]
 
-# The tile's checks hold its own derate. At FF its outputs are at their early
-# arrival, for hold, which reads setup at FF up to 9.3 ps early on paths
-# from a tile; flat timing reads both at both corners.
+# The tile's checks hold its own derate, and at FF its outputs are at their
+# early arrival, for hold. Setup at FF then reads paths from a tile up to
+# 9.3 ps early, and flat timing reads both checks at both corners.
 [[macro]]
 name = "hash_tile"
 lef = "$tile/hash_tile.lef"

@@ -98,7 +98,8 @@ $(TILE)/6_final.gds: $(TILE)/6_final.odb $(TILE)/6_final.def $(TILE)/klayout.lyt
 # Liberty limit of 320
 VIEW_SLEWS := 5 25 50 100 200 320
 
-# Slews on clk of the sign-off views, in ps. The top's tree gives 12 to 38.
+# Slews at the clock port of both levels' timing views, in ps. The top's
+# tree gives the tile's clk 12 to 38.
 VIEW_CLOCK_SLEWS := 0 20 40 80
 
 # hash_tile_CORNER.lib is the view that the top's flow reads, with clk as a

@@ -55,20 +55,31 @@ of every arc, so ``flow/navan_hash/views.tcl`` times each input from a sharp
 to its checks (22 to 27 ps of hold at FF on ``phv_in_data``, 38 to 47 ps of
 setup at SS).
 
-An output has one arc in the model, at its late arrival. Read the early
-view with ``read_liberty -min`` (or the chip's equivalent) so that hold at
-the neighbours' inputs sees the early arrival. Its output arcs give the
-early arrival with no load at every load, since a load only delays the
-output, and its transitions are those with no load. The model's own arcs
-include the 5 fF port load of the SDC, and a reader's load comes on top of
-it, which errs late. Compared with the block itself at no load (see the
-run record *Hand-off timing models*), the late view is 4 to 21 ps late at
-the outputs, the early view and the input checks agree within 0.1 ps, and
-a load beyond the extracted port net was not compared.
+Each output has one arc in each view, taken from the block itself rather
+than from the model writer. ``write_timing_model`` times an output as its
+driver at the port net's capacitance plus the reader's load, and so leaves
+out the net's resistance between the driver and the port, and the result
+nets are long enough for that to matter (at ``result_index[83]`` at SS, 20
+fF delays the port by 74 ps, where the model gave 26 ps). So
+``flow/navan_hash/views.tcl`` times every output at 0 to 80 fF on the port
+and 0 to 80 ps on ``core_clk``, and ``flow/navan_hash/output_arcs.py``
+writes the latest arrival and the slowest edge into the late view, and the
+earliest arrival and the fastest edge into the early view. The tables are
+indexed by the port's capacitance in the view plus the load, which is how a
+reader looks them up. Read the early view with ``read_liberty -min`` (or
+the chip's equivalent) so that hold at the neighbours' inputs sees the
+early arrival. Compared with the block (run record *Hand-off timing
+models*, section Output arcs at a load), both views agree with it at the
+tables' loads and within about 0.4 ps between them. A load above 80 fF is
+extrapolated, and already gives the longest result nets over 1 ns of edge
+at SS.
 
 The tile's models are written in the same way, and are also tabled by the
 slew at ``clk`` (0 to 80 ps), because the tile's clock tree starts at that
-pin. ``hash_tile_SS_derated.lib`` holds the tile's derate in its input
+pin. Their output arcs are the model writer's, because each tile output is
+driven by a buffer beside its pin. Against the tile itself they read setup
+at most 0.5 ps optimistic at 5 fF and 1.7 ps at 20 fF, and the top's nets
+on tile outputs are at most 12.8 fF. ``hash_tile_SS_derated.lib`` holds the tile's derate in its input
 checks, and ``hash_tile_SS_early.lib`` moves each output arc earlier by the
 difference between its late and early arrival at no load, which keeps the
 arc's load dependence. The top's sign-off and the top's models read these

@@ -36,18 +36,24 @@ from the model was 17 to 30 ps optimistic at FF.
 OpenSTA and port loads
 ----------------------
 
-On a port whose net has extracted parasitics, OpenSTA ignores a
-``set_load`` below the net's own capacitance and replaces the extracted
-network by the load above it. At ``result_index[83]`` (FF, 19.5 fF net), the
-output buffer saw 19.5 fF and the wire added 39.7 ps at loads of 5, 10 and
-19 fF, and at 21 fF the buffer saw 21.0 fF and the wire added nothing. A
-second ``set_load`` in the same session is not seen by the model writer
-either: a model written after ``set_load 0`` kept the 5 fF arcs.
+OpenSTA reduces a net's parasitics with the port load that it has at the
+first timing, and keeps that reduced model. A ``set_load`` given later in
+the same session is timed only once the SPEF is read again. At
+``result_index[83]`` (SS, 19.5 fF port net), with the SDC read before any
+timing, the port's arrival was 943.3 ps with the SDC's 5 fF. After a later
+``set_load 0`` it stayed 943.3 ps, and it was 925.6 ps once the SPEF was
+read again. A later ``set_load 30`` gave 908.9 ps, earlier than no load at
+all, and 1036.8 ps after a second read. These sessions followed sign-off's
+own order (SPEF, SDC, SPEF again) on the layout and extraction of the top's
+``--release`` run on the tile's derated views, from a scratch folder.
 
-So the block's SDC load of 5 fF is not added on the long result nets in the
-flow's or sign-off's timing. The late model, which does include it, is at
-most 21 ps later than the block at SS, and the worst result port has 57.4 ps
-of setup at SS on the flow's extraction, so no port fails with it.
+Our first probe of this changed the load within one session, and we read
+its figures as OpenSTA ignoring a load below the net's own capacitance.
+That was wrong. The flow's sessions and sign-off's read the SDC before any
+timing, and sign-off reads the SPEF again after the SDC, so both time the
+SDC's 5 fF on every output. A model written after a second ``set_load`` in
+one session also keeps the first load, which is why the views are written
+in sessions of their own.
 
 Changes
 -------
@@ -66,7 +72,9 @@ Changes
   every load and its transitions from the model without loads.
 
 The late views' output arcs are unchanged. The tile's views got the same
-two corrections later (section Tile views below).
+two corrections later (section Tile views below). The second session and
+``early_view.py`` were later replaced by output arcs measured at each load
+(section Output arcs at a load).
 
 Comparison
 ----------
@@ -90,9 +98,8 @@ SS after    0.0              0.0              -20.5 to -7.4    0.0
 =========== ================ ================ ================ ================
 
 At FF, inputs also agreed within 0.01 ps at a slew of 200 ps and with a
-port load of 5 and 20 fF on the outputs. Outputs with a load were not
-compared, because OpenSTA does not add a load below the extracted net's
-capacitance (see above), so the block gives no reference there. The TT
+port load of 5 and 20 fF on the outputs. Outputs with a load were
+compared later (section Output arcs at a load). The TT
 views, the ``scan_out`` ports and the shift and capture modes were not
 compared. The comparison was run by hand from a scratch folder and is not
 part of ``make``.
@@ -128,7 +135,8 @@ SS tabled   0.0              0.0              -20.5 to -7.4    0.0
 =========== ================ ================ ================ ================
 
 At 0 ps the tabled views agree with the block as before. The output setup
-column keeps the late views' 5 fF load (section OpenSTA and port loads).
+column is the SDC's 5 fF, which the late views counted on top of a
+reader's load (section Output arcs at a load).
 The comparison was run by hand from a scratch folder, on the ports of
 ``phv_in`` and the PHV and result outputs.
 
@@ -199,3 +207,64 @@ checks of the 48 ``scan_in`` ports moved, because every chain starts in a
 tile. Against the views before any tile correction, their hold grew by 12.2
 to 14.8 ps at FF and 22.1 to 28.4 ps at SS, and their setup by 4.8 to 7.0
 and 4.7 to 10.6 ps. No layout changed.
+
+
+Output arcs at a load
+---------------------
+
+With a load on its outputs, the top's late view was optimistic.
+``write_timing_model`` times an output as its driver at the port net's
+capacitance plus the reader's load, so the load acts at the driver, and
+the resistance of the net between the driver and the port is left out. The
+result nets are long, and in the block a load delays them about three times
+as much as in the model. At ``result_index[83]`` at SS, 20 fF on the port
+cost 73.8 ps in the block and 25.6 ps in a model written without the SDC's
+load. The late view as written also counted the SDC's 5 fF in every arc,
+and a reader's load came on top of it.
+
+``flow/navan_hash/views.tcl`` now has a session, in place of the unloaded
+one, that times every output of the block without derates at seven loads
+(0, 2.5, 5, 10, 20, 40 and 80 fF) and at each of the four slews on
+``core_clk``, and reads the SPEF again after each ``set_load``.
+``flow/navan_hash/output_arcs.py`` writes the latest arrival and the slowest
+edge into the late view, and the earliest arrival and the fastest edge into
+the early view. Each table is indexed by the port's capacitance in the view
+plus the load, as a reader looks it up. The script stops if an arrival or a
+transition falls as the load grows, which a load set without a second read
+of the SPEF would show. It replaces ``flow/navan_hash/early_view.py``, and the session takes
+under a minute a corner. The views were rebuilt with ``make
+navan_hash-views`` on the final top (flow of commit 6a3fd73) and the tile's
+derated and early views. No layout changed.
+
+The comparison of section Comparison was run again at 40 ps on ``core_clk``,
+now with the same load on every PHV and result output. The block had the
+load set before its SPEF was read again. The table gives the model's slack
+minus the block's at SS, in ps, over the 746 outputs. A positive figure is
+optimistic.
+
+============ ================= ================= ================= =================
+Load         Late view before  Early view before Model without the Views now,
+                                                 SDC's load        setup and hold
+============ ================= ================= ================= =================
+0 fF         -20.5 to -7.4     0.0               0.0               0.0
+5 fF         -18.7 to -5.2     -17.8 to -6.5     +0.2 to +13.7     0.0
+20 fF        -18.0 to +34.0    -70.7 to -23.9    +0.8 to +54.5     0.0
+============ ================= ================= ================= =================
+
+The early view before gave every load the arrival at no load, which is safe
+for hold but up to 71 ps pessimistic at 20 fF. The views now agree with the
+block within 0.01 ps at every load of their tables that was timed (0, 5,
+10, 20 and 40 fF at SS, and 0, 5, 20 and 40 fF at FF). Between the
+tables' points they are within 0.36 ps (7 fF at 40 ps, and 15 fF at 30 ps
+on ``core_clk``, at SS and FF), and the input checks are unchanged. The TT
+views and the ``scan_out`` ports were not compared. The comparison was run
+by hand from a scratch folder and is not part of ``make``.
+
+The tile's output arcs stay as the model writer gives them. Each tile
+output is driven by a buffer beside its pin, so the same comparison on the
+tile (its derated and early views against the final tile, 20 ps on ``clk``)
+read setup 0.2 to 0.5 ps optimistic at 5 fF, 0.8 to 1.7 ps at 20 fF and 1.7
+to 4.4 ps at 40 fF, at SS and FF alike, and hold 0.2 to 3.9 ps pessimistic.
+The top's nets on tile outputs are at most 12.8 fF (median 1.4 fF) in
+sign-off's SS extraction, and flat timing, which times those nets on the
+tile's own cells, has no failing endpoint.

@@ -150,28 +150,34 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP)/6_final.def $(HASH_TILE_GDS)
 # reference registers and latencies that the mode files measure on the
 # final layout. The SPEF holds the top's own nets; the tiles' are in the
 # tile views.
-# The early view of each corner serves hold (read_liberty -min).
+# The early view of each corner serves hold (read_liberty -min). Both
+# views take their output arcs from the block at each external load on the
+# outputs, in fF.
+VIEW_LOADS := 0 2.5 5 10 20 40 80
+
 $(TOP_TIMING_VIEWS) &: $(TOP)/6_final.odb flow/navan_hash/views.tcl flow/common/merge_views.py \
-		flow/navan_hash/early_view.py flow/common/clock_slew_view.py $(TOP_SETTINGS) $(TOP_SDC) \
+		flow/navan_hash/output_arcs.py flow/common/clock_slew_view.py $(TOP_SETTINGS) $(TOP_SDC) \
 		$(TOP_TILE) $(TOP_TILE_TIMING)
 	@mkdir -p $(TOP_VIEWS)
 	for corner in SS TT FF; do \
-		for unloaded in 0 1; do \
-			log=$(TOP)/logs/6_view_$${corner}_$$unloaded.log; \
-			LEVEL_BUILD=$(TOP) HASH_TILE_VIEWS=$(HASH_TILE_VIEWS) VIEW_CORNER=$$corner VIEW_UNLOADED=$$unloaded \
-				VIEW_SLEWS="$(VIEW_SLEWS)" VIEW_CLOCK_SLEWS="$(VIEW_CLOCK_SLEWS)" \
+		for arcs in 0 1; do \
+			log=$(TOP)/logs/6_view_$${corner}_$$arcs.log; \
+			LEVEL_BUILD=$(TOP) HASH_TILE_VIEWS=$(HASH_TILE_VIEWS) VIEW_CORNER=$$corner VIEW_OUTPUT_ARCS=$$arcs \
+				VIEW_SLEWS="$(VIEW_SLEWS)" VIEW_CLOCK_SLEWS="$(VIEW_CLOCK_SLEWS)" VIEW_LOADS="$(VIEW_LOADS)" \
 				$(TOP_OPENROAD) -log $$log flow/navan_hash/views.tcl > /dev/null \
 				|| { grep -E "ERROR|Error" $$log | tail -5; exit 1; }; \
 		done; \
 		for clock in $(VIEW_CLOCK_SLEWS); do \
 			view=$(TOP)/view_slews/navan_hash_$${corner}_clk$$clock; \
-			$(PYTHON) flow/common/merge_views.py --out $$view.lib --corrections $${view}_derate.txt \
+			$(PYTHON) flow/common/merge_views.py --out $${view}_model.lib --corrections $${view}_derate.txt \
 				$(foreach slew,$(VIEW_SLEWS),$(slew)=$(TOP)/view_slews/navan_hash_$${corner}_$(slew)_clk$${clock}.lib); \
-			$(PYTHON) flow/navan_hash/early_view.py --out $${view}_early.lib --arrivals $${view}_early.txt \
-				--unloaded $(TOP)/view_slews/navan_hash_$${corner}_unloaded_clk$$clock.lib $$view.lib; \
+			for kind in late early; do \
+				$(PYTHON) flow/navan_hash/output_arcs.py --kind $$kind --out $${view}_$$kind.lib \
+					$(foreach load,$(VIEW_LOADS),--arcs $(load)=$${view}_load$(load).txt) $${view}_model.lib; \
+			done; \
 		done; \
 		$(PYTHON) flow/common/clock_slew_view.py --out $(TOP_VIEWS)/navan_hash_$$corner.lib \
-			$(foreach clock,$(VIEW_CLOCK_SLEWS),$(clock)=$(TOP)/view_slews/navan_hash_$${corner}_clk$(clock).lib); \
+			$(foreach clock,$(VIEW_CLOCK_SLEWS),$(clock)=$(TOP)/view_slews/navan_hash_$${corner}_clk$(clock)_late.lib); \
 		$(PYTHON) flow/common/clock_slew_view.py --out $(TOP_VIEWS)/navan_hash_$${corner}_early.lib \
 			$(foreach clock,$(VIEW_CLOCK_SLEWS),$(clock)=$(TOP)/view_slews/navan_hash_$${corner}_clk$(clock)_early.lib); \
 	done

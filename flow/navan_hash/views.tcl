@@ -23,11 +23,12 @@ foreach lib [[ord::get_db] getLibs] {
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
 }
 
-# The tile's derated view for the models and the input checks, and its
-# early view for the early arrivals of the unloaded session
-set unloaded [expr {[info exists ::env(VIEW_UNLOADED)] && $::env(VIEW_UNLOADED)}]
-if {$unloaded} {
-    read_liberty $::env(HASH_TILE_VIEWS)/hash_tile_${process}_early.lib
+# The tile's derated view for the models, and its early view for the early
+# arrivals of the output arc session
+set output_arcs [expr {[info exists ::env(VIEW_OUTPUT_ARCS)] && $::env(VIEW_OUTPUT_ARCS)}]
+if {$output_arcs} {
+    read_liberty -max $::env(HASH_TILE_VIEWS)/hash_tile_${process}_derated.lib
+    read_liberty -min $::env(HASH_TILE_VIEWS)/hash_tile_${process}_early.lib
 } else {
     read_liberty $::env(HASH_TILE_VIEWS)/hash_tile_${process}_derated.lib
 }
@@ -35,54 +36,49 @@ read_spef $build/6_final.spef
 
 # Constraints
 # write_timing_model counts a port's driving cell into every arc, so the
-# driving cells of the SDC are left out of the view. The unloaded session
-# leaves out the port loads too.
+# driving cells of the SDC are left out of the view.
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
-if {$unloaded} {
-    rename set_load sdc_set_load
-    proc set_load {args} {}
-}
 set ::clock_tree_built 1
 read_sdc constraints/navan_hash_func.sdc
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
-if {$unloaded} {
-    rename set_load {}
-    rename sdc_set_load set_load
-}
 file mkdir $build/view_slews
 
-# Early arrival at the outputs
-# The model gives each output one arc, at its late arrival, and times the
-# wire to the port with the SDC's 5 fF load, which errs late, so it serves
-# setup. For hold, the early view gives each output its early arrival with
-# no load, at every load, since a load only delays it. The early view's
-# transitions come from a model written without the port loads, in a
-# session of its own, because the tool keeps the first load that it sees.
-# Each figure is taken at every slew on core_clk, whose first trunk buffer
-# slows with it, and clock_slew_view.py tables the views by that slew.
+# Output arcs at each load
+# The model times an output as its driver at the port net's capacitance
+# plus the load, which leaves out the net's resistance between the two. At
+# result_index[83] (SS), 20 fF delays the port by 74 ps in the block and by
+# 26 ps in the model. So this session times every output in the block at
+# each load and each slew on core_clk, without derates, and output_arcs.py
+# writes those figures into the late and early views. The timer keeps a
+# net's reduced parasitics from the first load that it sees, so the SPEF is
+# read again after each set_load.
 set clock_port [get_ports core_clk]
-if {$unloaded} {
-    foreach clock_slew $::env(VIEW_CLOCK_SLEWS) {
-        set_input_transition $clock_slew $clock_port
-        write_timing_model -library_name navan_hash_${process}_unloaded -cell_name navan_hash \
-            $build/view_slews/navan_hash_${process}_unloaded_clk$clock_slew.lib
-    }
+if {$output_arcs} {
     set_timing_derate -early 1.0
     set_timing_derate -late 1.0
-    foreach clock_slew $::env(VIEW_CLOCK_SLEWS) {
-        set_input_transition $clock_slew $clock_port
-        set early [open $build/view_slews/navan_hash_${process}_clk${clock_slew}_early.txt w]
-        foreach port [all_outputs] {
-            set arrivals {}
-            foreach edge {rise fall} {
-                set path [find_timing_paths -${edge}_to $port -path_delay min]
-                lappend arrivals [get_property [lindex [get_property $path points] end] arrival]
+    foreach load $::env(VIEW_LOADS) {
+        set_load $load [all_outputs]
+        read_spef $build/6_final.spef
+        foreach clock_slew $::env(VIEW_CLOCK_SLEWS) {
+            set_input_transition $clock_slew $clock_port
+            set arcs [open $build/view_slews/navan_hash_${process}_clk${clock_slew}_load$load.txt w]
+            foreach port [all_outputs] {
+                set figures {}
+                foreach delay {max min} {
+                    foreach edge {rise fall} {
+                        set path [find_timing_paths -${edge}_to $port -path_delay $delay]
+                        lappend figures [get_property [lindex [get_property $path points] end] arrival]
+                    }
+                    foreach edge {rise fall} {
+                        lappend figures [get_property $port slew_${delay}_$edge]
+                    }
+                }
+                puts $arcs [format "%s %.4f %.4f %.4f %.4f %.4f %.4f %.4f %.4f" [get_full_name $port] {*}$figures]
             }
-            puts $early [format "%s %.4f %.4f" [get_full_name $port] {*}$arrivals]
+            close $arcs
         }
-        close $early
     }
     exit
 }

@@ -38,7 +38,11 @@ were repeated on the signed-off build at commit 1aa4415 with the same
 figures. The top's sign-off now reads the tile's derated and early timing
 views, and its `--release` run on the same build passes, with the top's
 worst hold at FF at +4.4 ps instead of +8.1 ps (`runs/release.rst`,
-section Top sign-off on the tile's derated views).
+section Top sign-off on the tile's derated views). The top's hand-off
+views now take their output arcs from the block at each load on the port,
+since the model writer's arcs left out the resistance of the long result
+nets (`runs/handoff_views.rst`, section Output arcs at a load). No layout
+changed for either.
 
 The RTL is frozen at commit 788a95c: the RTL in `rtl/` has not changed since
 commit 46d2de7, and no run of the first full pass called for a change. Later
@@ -108,10 +112,6 @@ the tile's derated views on the same build (`runs/release.rst`).
   first ones until the top is built again. The new views are also tabled
   by the slew at the tile's clock pin, and hold at the worst tile inputs
   reads within 2 ps of flat timing on them.
-- The block's SDC puts 5 fF on every output port, which OpenSTA does not
-  add where the extracted port net is larger (every long result net). The
-  late timing model, which includes it, is at most 21 ps later than the
-  block, and the worst result port has 57.4 ps of setup at SS.
 - The tile's flow report reads setup -1.9 ps on one `rst_n` path where
   sign-off reads +1.1 ps. The data and capture paths are the same in both.
   The input delay counts from the register nearest the mean clock arrival,

@@ -62,7 +62,7 @@ out the net's resistance between the driver and the port, and the result
 nets are long enough for that to matter (at ``result_index[83]`` at SS, 20
 fF delays the port by 74 ps, where the model gave 26 ps). So
 ``flow/navan_hash/views.tcl`` times every output at 0 to 80 fF on the port
-and 0 to 80 ps on ``core_clk``, and ``flow/navan_hash/output_arcs.py``
+and 0 to 80 ps on ``core_clk``, and ``flow/common/output_arcs.py``
 writes the latest arrival and the slowest edge into the late view, and the
 earliest arrival and the fastest edge into the early view. The tables are
 indexed by the port's capacitance in the view plus the load, which is how a
@@ -74,19 +74,15 @@ tables' loads and within about 0.4 ps between them. A load above 80 fF is
 extrapolated, and already gives the longest result nets over 1 ns of edge
 at SS.
 
-The tile's models are written in the same way, and are also tabled by the
-slew at ``clk`` (0 to 80 ps), because the tile's clock tree starts at that
-pin. Their output arcs are the model writer's, because each tile output is
-driven by a buffer beside its pin. Against the tile itself they read setup
-at most 0.5 ps optimistic at 5 fF and 1.7 ps at 20 fF, and the top's nets
-on tile outputs are at most 12.8 fF. ``hash_tile_SS_derated.lib`` holds the tile's derate in its input
-checks, and ``hash_tile_SS_early.lib`` moves each output arc earlier by the
-difference between its late and early arrival at no load, which keeps the
-arc's load dependence. The top's sign-off and the top's models read these
-two, and hold at the tile inputs reads within 2 ps of flat timing on them.
-``hash_tile_SS.lib``, with a sharp clock edge and neither correction, is the
-view that the top's flow was built on and still reads, because a change to
-it rebuilds the top.
+The tile's models are written in the same way, output arcs included, and
+are also tabled by the slew at ``clk`` (0 to 80 ps), because the tile's
+clock tree starts at that pin. ``hash_tile_SS_derated.lib`` holds the
+tile's derate in its input checks and its late output arcs, and
+``hash_tile_SS_early.lib`` its early output arcs. The top's sign-off and
+the top's models read these two, and hold at the tile inputs reads within
+2 ps of flat timing on them. ``hash_tile_SS.lib``, with a sharp clock edge
+and the model writer's arcs, is the view that the top's flow was built on
+and still reads, because a change to it rebuilds the top.
 
 The SDCs are the project's mode constraints as the final layout resolves them.
 Port delays count from a named reference register at the mean clock arrival

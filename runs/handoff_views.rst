@@ -168,7 +168,8 @@ from synthesis, and added two views beside it:
   derate (``flow/hash_tile/early_view.py``; up to 9.3 ps at FF, 12.9 at TT
   and 19.5 at SS). A shift keeps the tables' load dependence, which is
   right here because the early and late paths of an output end in the same
-  output buffer.
+  output buffer. (Both views' output arcs were later measured at
+  each load, section Output arcs at a load.)
 
 ``signoff/navan_hash.toml`` now gives sign-off the derated views at SS and
 TT and the early view at FF, and the top's ``views.tcl`` reads the derated
@@ -226,15 +227,15 @@ and a reader's load came on top of it.
 one, that times every output of the block without derates at seven loads
 (0, 2.5, 5, 10, 20, 40 and 80 fF) and at each of the four slews on
 ``core_clk``, and reads the SPEF again after each ``set_load``.
-``flow/navan_hash/output_arcs.py`` writes the latest arrival and the slowest
+``flow/common/output_arcs.py`` writes the latest arrival and the slowest
 edge into the late view, and the earliest arrival and the fastest edge into
 the early view. Each table is indexed by the port's capacitance in the view
 plus the load, as a reader looks it up. The script stops if an arrival or a
 transition falls as the load grows, which a load set without a second read
-of the SPEF would show. It replaces ``flow/navan_hash/early_view.py``, and the session takes
-under a minute a corner. The views were rebuilt with ``make
-navan_hash-views`` on the final top (flow of commit 6a3fd73) and the tile's
-derated and early views. No layout changed.
+of the SPEF would show. It replaces ``flow/navan_hash/early_view.py``,
+and the session takes under a minute a corner. The views were rebuilt with
+``make navan_hash-views`` on the final top (flow of commit 6a3fd73). No
+layout changed.
 
 The comparison of section Comparison was run again at 40 ps on ``core_clk``,
 now with the same load on every PHV and result output. The block had the
@@ -260,11 +261,25 @@ on ``core_clk``, at SS and FF), and the input checks are unchanged. The TT
 views and the ``scan_out`` ports were not compared. The comparison was run
 by hand from a scratch folder and is not part of ``make``.
 
-The tile's output arcs stay as the model writer gives them. Each tile
-output is driven by a buffer beside its pin, so the same comparison on the
-tile (its derated and early views against the final tile, 20 ps on ``clk``)
-read setup 0.2 to 0.5 ps optimistic at 5 fF, 0.8 to 1.7 ps at 20 fF and 1.7
-to 4.4 ps at 40 fF, at SS and FF alike, and hold 0.2 to 3.9 ps pessimistic.
-The top's nets on tile outputs are at most 12.8 fF (median 1.4 fF) in
-sign-off's SS extraction, and flat timing, which times those nets on the
-tile's own cells, has no failing endpoint.
+The tile's views now take their output arcs the same way, from
+``flow/hash_tile/views.tcl`` at the same loads, and
+``flow/common/output_arcs.py`` serves both levels in place of both
+``early_view.py`` scripts. Each tile output is driven by a buffer beside
+its pin, so the model writer's arcs had been nearly right. The same
+comparison on the tile (its derated and early views against the final tile,
+20 ps on ``clk``, 67 outputs) gave, in ps:
+
+============ ================ ================ ================ ================
+Load         Setup before     Hold before      Setup now        Hold now
+============ ================ ================ ================ ================
+5 fF         +0.2 to +0.5     -0.4 to -0.2     0.0              0.0
+7 fF         \-               \-               +0.0 to +0.1     -0.1 to 0.0
+20 fF        +0.8 to +1.7     -1.4 to -0.6     0.0              0.0
+40 fF        +1.7 to +4.3     -3.8 to -1.3     0.0              0.0
+============ ================ ================ ================ ================
+
+The figures are at SS, and FF agrees within 0.1 ps. The top's nets on tile
+outputs are at most 12.8 fF (median 1.4 fF) in sign-off's SS extraction.
+The tile's first views, which the top's flow reads, came out byte for byte
+the same. The top's views were then written again on the tile's new views, and
+the comparison at SS at 0, 5 and 20 fF gave the same figures as above.

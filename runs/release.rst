@@ -176,3 +176,28 @@ pessimistic there (tile 7 has the slowest clock edge). ``signoff`` takes
 wrote the new hold figure into ``runs/signoff.csv``.
 The project's own checks read netlists and parasitics, not the tile's
 Liberty, and were not run again.
+
+
+Top sign-off on the tile's measured output arcs
+-----------------------------------------------
+
+The tile's derated and early views now take their output arcs from the
+tile at each load (*Hand-off timing models*, section Output arcs at a
+load), and its first views and layout did not change. The top's
+``--release`` run was repeated on the same build, on seven cores, and
+passes in 25 minutes. Only paths that start at a tile output moved, by
+under 0.1 ps:
+
+.. code-block:: text
+
+   signoff run signoff/navan_hash.toml --release -j 7 --out build/signoff/navan_hash_release_arcs
+   PASS  slack        45 of 45 items passed
+   SIGNOFF PASS navan_hash: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+   setup/func/TT   0.028584 ns -> 0.028496 ns, u_tile_7/scan_out[1] to scan_lockup_43/D
+   setup/func/FF   0.11589 ns -> 0.11582 ns, u_tile_7/scan_out[0] to scan_lockup_42/D
+   hold/func/FF    0.004369 ns, scan_in[45] to u_tile_7/scan_in[3] (unchanged)
+
+Power moved by under 0.01 uW. The working run with ``--record`` was repeated too.
+The project's own checks read netlists and parasitics, not the tile's
+Liberty, and were not run again.

@@ -102,32 +102,36 @@ VIEW_SLEWS := 5 25 50 100 200 320
 # tree gives the tile's clk 12 to 38.
 VIEW_CLOCK_SLEWS := 0 20 40 80
 
+# Loads on the outputs at which both levels' output arcs are timed, in fF
+VIEW_LOADS := 0 2.5 5 10 20 40 80
+
 # hash_tile_CORNER.lib is the view that the top's flow reads, with clk as a
 # sharp edge. The derated view adds the tile's own derate to the input
-# checks and is tabled by the slew on clk, and the early view also moves
-# each output to its early arrival, for hold. The top's sign-off and
-# hand-off views read those two.
+# checks, is tabled by the slew on clk and takes its output arcs from the
+# tile at each load, and the early view gives the early arrivals. The top's
+# sign-off and hand-off views read those two.
 $(TILE_TIMING_VIEWS) &: $(TILE)/6_final.spef flow/hash_tile/views.tcl flow/common/merge_views.py \
-		flow/hash_tile/early_view.py flow/common/clock_slew_view.py $(TILE_SETTINGS) constraints/hash_tile_func.sdc
+		flow/common/output_arcs.py flow/common/clock_slew_view.py $(TILE_SETTINGS) constraints/hash_tile_func.sdc
 	@mkdir -p $(TILE_VIEWS)
 	for corner in SS TT FF; do \
 		LEVEL_BUILD=$(TILE) VIEW_CORNER=$$corner VIEW_SLEWS="$(VIEW_SLEWS)" VIEW_CLOCK_SLEWS="$(VIEW_CLOCK_SLEWS)" \
-			$(OPENROAD) -log $(TILE)/logs/6_view_$$corner.log flow/hash_tile/views.tcl > /dev/null \
+			VIEW_LOADS="$(VIEW_LOADS)" $(OPENROAD) -log $(TILE)/logs/6_view_$$corner.log flow/hash_tile/views.tcl > /dev/null \
 			|| { grep -E "ERROR|Error" $(TILE)/logs/6_view_$$corner.log | tail -5; exit 1; }; \
 		$(PYTHON) flow/common/merge_views.py --out $(TILE_VIEWS)/hash_tile_$$corner.lib \
 			$(foreach slew,$(VIEW_SLEWS),$(slew)=$(TILE)/view_slews/hash_tile_$${corner}_$(slew).lib); \
 		for clock in $(VIEW_CLOCK_SLEWS); do \
+			view=$(TILE)/view_slews/hash_tile_$${corner}_clk$$clock; \
 			models="$(foreach slew,$(VIEW_SLEWS),$(slew)=$(TILE)/view_slews/hash_tile_$${corner}_$(slew)_clk$${clock}.lib)"; \
-			$(PYTHON) flow/common/merge_views.py --out $(TILE)/view_slews/hash_tile_$${corner}_clk$${clock}_derated.lib \
-				--corrections $(TILE)/view_slews/hash_tile_$${corner}_clk$${clock}_derate.txt $$models; \
-			$(PYTHON) flow/hash_tile/early_view.py --out $(TILE)/view_slews/hash_tile_$${corner}_clk$${clock}_early.lib \
-				--arrivals $(TILE)/view_slews/hash_tile_$${corner}_clk$${clock}_arrivals.txt \
-				$(TILE)/view_slews/hash_tile_$${corner}_clk$${clock}_derated.lib; \
+			$(PYTHON) flow/common/merge_views.py --out $${view}_model.lib --corrections $${view}_derate.txt $$models; \
+			for kind in late early; do \
+				$(PYTHON) flow/common/output_arcs.py --kind $$kind --out $${view}_$$kind.lib \
+					$(foreach load,$(VIEW_LOADS),--arcs $(load)=$${view}_load$(load).txt) $${view}_model.lib; \
+			done; \
 		done; \
-		for view in derated early; do \
-			$(PYTHON) flow/common/clock_slew_view.py --out $(TILE_VIEWS)/hash_tile_$${corner}_$$view.lib \
-				$(foreach clock,$(VIEW_CLOCK_SLEWS),$(clock)=$(TILE)/view_slews/hash_tile_$${corner}_clk$(clock)_$${view}.lib); \
-		done; \
+		$(PYTHON) flow/common/clock_slew_view.py --out $(TILE_VIEWS)/hash_tile_$${corner}_derated.lib \
+			$(foreach clock,$(VIEW_CLOCK_SLEWS),$(clock)=$(TILE)/view_slews/hash_tile_$${corner}_clk$(clock)_late.lib); \
+		$(PYTHON) flow/common/clock_slew_view.py --out $(TILE_VIEWS)/hash_tile_$${corner}_early.lib \
+			$(foreach clock,$(VIEW_CLOCK_SLEWS),$(clock)=$(TILE)/view_slews/hash_tile_$${corner}_clk$(clock)_early.lib); \
 	done
 
 $(TILE_VIEWS)/hash_tile.lef $(TILE_VIEWS)/hash_tile.v &: $(TILE)/6_final.odb flow/hash_tile/abstract.tcl

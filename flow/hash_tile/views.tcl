@@ -117,22 +117,32 @@ foreach clock_slew $::env(VIEW_CLOCK_SLEWS) {
     close $corrections
 }
 
-# Early and late arrival at the outputs
-# The model gives each output one arc, at its late arrival. The early view
-# moves it by the difference to the early arrival, both without derate or
-# load, as the reader adds its own.
-foreach clock_slew $::env(VIEW_CLOCK_SLEWS) {
-    set_input_transition $clock_slew $clock_port
-    set arrivals [open $::env(LEVEL_BUILD)/view_slews/hash_tile_${process}_clk${clock_slew}_arrivals.txt w]
-    foreach port [all_outputs] {
-        set times {}
-        foreach delay {min max} {
-            foreach edge {rise fall} {
-                set path [find_timing_paths -${edge}_to $port -path_delay $delay]
-                lappend times [get_property [lindex [get_property $path points] end] arrival]
+# Output arcs at each load
+# The model times an output as its driver at the pin's capacitance plus the
+# load, which leaves out the wire between them. Each output is timed here at
+# each load and each slew on clk, without derates, and output_arcs.py
+# writes those figures into the views. The timer keeps a net's reduced
+# parasitics from the first load that it sees, so the SPEF is read again
+# after each set_load.
+foreach load $::env(VIEW_LOADS) {
+    set_load $load [all_outputs]
+    read_spef $::env(LEVEL_BUILD)/6_final.spef
+    foreach clock_slew $::env(VIEW_CLOCK_SLEWS) {
+        set_input_transition $clock_slew $clock_port
+        set arcs [open $::env(LEVEL_BUILD)/view_slews/hash_tile_${process}_clk${clock_slew}_load$load.txt w]
+        foreach port [all_outputs] {
+            set figures {}
+            foreach delay {max min} {
+                foreach edge {rise fall} {
+                    set path [find_timing_paths -${edge}_to $port -path_delay $delay]
+                    lappend figures [get_property [lindex [get_property $path points] end] arrival]
+                }
+                foreach edge {rise fall} {
+                    lappend figures [get_property $port slew_${delay}_$edge]
+                }
             }
+            puts $arcs [format "%s %.4f %.4f %.4f %.4f %.4f %.4f %.4f %.4f" [get_full_name $port] {*}$figures]
         }
-        puts $arrivals [format "%s %.4f %.4f %.4f %.4f" [get_full_name $port] {*}$times]
+        close $arcs
     }
-    close $arrivals
 }

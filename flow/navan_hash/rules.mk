@@ -151,12 +151,10 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP)/6_final.def $(HASH_TILE_GDS)
 # final layout. The SPEF holds the top's own nets; the tiles' are in the
 # tile views.
 # The early view of each corner serves hold (read_liberty -min). Both
-# views take their output arcs from the block at each external load on the
-# outputs, in fF.
-VIEW_LOADS := 0 2.5 5 10 20 40 80
+# views take their output arcs from the block at each load in VIEW_LOADS.
 
 $(TOP_TIMING_VIEWS) &: $(TOP)/6_final.odb flow/navan_hash/views.tcl flow/common/merge_views.py \
-		flow/navan_hash/output_arcs.py flow/common/clock_slew_view.py $(TOP_SETTINGS) $(TOP_SDC) \
+		flow/common/output_arcs.py flow/common/clock_slew_view.py $(TOP_SETTINGS) $(TOP_SDC) \
 		$(TOP_TILE) $(TOP_TILE_TIMING)
 	@mkdir -p $(TOP_VIEWS)
 	for corner in SS TT FF; do \
@@ -172,7 +170,7 @@ $(TOP_TIMING_VIEWS) &: $(TOP)/6_final.odb flow/navan_hash/views.tcl flow/common/
 			$(PYTHON) flow/common/merge_views.py --out $${view}_model.lib --corrections $${view}_derate.txt \
 				$(foreach slew,$(VIEW_SLEWS),$(slew)=$(TOP)/view_slews/navan_hash_$${corner}_$(slew)_clk$${clock}.lib); \
 			for kind in late early; do \
-				$(PYTHON) flow/navan_hash/output_arcs.py --kind $$kind --out $${view}_$$kind.lib \
+				$(PYTHON) flow/common/output_arcs.py --kind $$kind --out $${view}_$$kind.lib \
 					$(foreach load,$(VIEW_LOADS),--arcs $(load)=$${view}_load$(load).txt) $${view}_model.lib; \
 			done; \
 		done; \

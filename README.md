@@ -38,11 +38,13 @@ were repeated on the signed-off build at commit 1aa4415 with the same
 figures. The top's sign-off now reads the tile's derated and early timing
 views, and its `--release` run on the same build passes, with the top's
 worst hold at FF at +4.4 ps instead of +8.1 ps (`runs/release.rst`,
-section Top sign-off on the tile's derated views). The top's hand-off
-views now take their output arcs from the block at each load on the port,
-since the model writer's arcs left out the resistance of the long result
-nets (`runs/handoff_views.rst`, section Output arcs at a load). No layout
-changed for either.
+section Top sign-off on the tile's derated views). The timing views
+of both levels now take their output arcs from the layout at each load on
+the port, since the model writer's arcs left out the resistance of the long
+result nets (`runs/handoff_views.rst`, section Output arcs at a load), and
+the top's `--release` run passes again on the tile's new views with the
+same hold (`runs/release.rst`, section Top sign-off on the tile's measured
+output arcs). No layout changed for either.
 
 The RTL is frozen at commit 788a95c: the RTL in `rtl/` has not changed since
 commit 46d2de7, and no run of the first full pass called for a change. Later

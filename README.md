@@ -112,8 +112,9 @@ the tile's derated views on the same build (`runs/release.rst`).
   (`runs/handoff_views.rst`, section Tile views). A change to the views
   that the flow reads rebuilds the top from synthesis, so the flow keeps the
   first ones until the top is built again. The new views are also tabled
-  by the slew at the tile's clock pin, and hold at the worst tile inputs
-  reads within 2 ps of flat timing on them.
+  by the slew at the tile's clock pin and take their output arcs from the
+  tile at each load, and hold at the worst tile inputs reads within 2 ps of
+  flat timing on them.
 - The tile's flow report reads setup -1.9 ps on one `rst_n` path where
   sign-off reads +1.1 ps. The data and capture paths are the same in both.
   The input delay counts from the register nearest the mean clock arrival,

@@ -254,13 +254,13 @@ Load         Late view before  Early view before Model without the Views now,
 
 The early view before gave every load the arrival at no load, which is safe
 for hold but up to 71 ps pessimistic at 20 fF. The views now agree with the
-block within 0.01 ps at every load of their tables that was timed (0, 5,
-10, 20 and 40 fF at SS, and 0, 5, 20 and 40 fF at FF). Between the
-tables' points they are within 0.36 ps (7 fF at 40 ps, and 15 fF at 30 ps
-on ``core_clk``, at SS and FF), and the input checks are unchanged. At TT,
-and on the 48 ``scan_out`` ports at TT and SS, they agree within 0.01 ps
-at 0, 5 and 20 fF as well. The comparison was run
-by hand from a scratch folder and is not part of ``make``.
+block within 0.01 ps at every load of their tables that was timed (0, 5, 10,
+20 and 40 fF at SS, and 0, 5, 20 and 40 fF at FF). Between the tables'
+points they are within 0.36 ps (7 fF at 40 ps, and 15 fF at 30 ps on
+``core_clk``, at SS and FF), and the input checks are unchanged. At TT, and
+on the 48 ``scan_out`` ports at TT and SS, they agree within 0.01 ps at 0, 5
+and 20 fF as well. The comparison was run by hand from a scratch folder and
+is not part of ``make``.
 
 The tile's views now take their output arcs the same way, from
 ``flow/hash_tile/views.tcl`` at the same loads, and

@@ -173,6 +173,11 @@ the flow's own extraction reads +1.1 ps with sign-off's register. A further
 round with 10 ps of setup margin was started and stopped, since sign-off
 passed without it.
 
+``flow/hash_tile/final_report.tcl`` now reports each corner in a session of
+its own, as sign-off does, and on the same final tile it reads setup +1.1
+ps and hold +9.8 ps. The databases did not change, and the table above keeps
+the report as it was first run.
+
 ``signoff run signoff/hash_tile.toml --record`` on the final tile:
 
 .. code-block:: text

@@ -71,9 +71,13 @@ $(eval $(call stage,hash_tile,6_final,$(TILE)/5_2_route.spef,flow/hash_tile/eco.
 
 $(TILE)/6_final.def: $(TILE)/6_final.odb
 
-$(TILE)/reports/6_final_timing.txt: $(TILE)/6_final.spef flow/hash_tile/final_report.tcl flow/hash_tile/reports.tcl $(TILE_SDC)
-	LEVEL_BUILD=$(TILE) $(OPENROAD) -log $(TILE)/logs/6_final_report.log flow/hash_tile/final_report.tcl > /dev/null \
-		|| { grep -E "ERROR|Error" $(TILE)/logs/6_final_report.log | tail -5; exit 1; }
+$(TILE)/reports/6_final_timing.txt: $(TILE)/6_final.spef flow/hash_tile/final_report.tcl $(TILE_SETTINGS) $(TILE_SDC)
+	for corner in slow fast; do \
+		LEVEL_BUILD=$(TILE) REPORT_CORNER=$$corner $(OPENROAD) -log $(TILE)/logs/6_final_report_$$corner.log \
+			flow/hash_tile/final_report.tcl > /dev/null \
+			|| { grep -E "ERROR|Error" $(TILE)/logs/6_final_report_$$corner.log | tail -5; exit 1; }; \
+	done
+	cat $(TILE)/reports/6_final_timing_slow.txt $(TILE)/reports/6_final_timing_fast.txt > $@
 
 # GDS, streamed by KLayout with the platform's layer map and cells. The
 # .lyt copy names its LEFs from the DEF's folder, as KLayout reads them.

@@ -115,14 +115,13 @@ the tile's derated views on the same build (`runs/release.rst`).
   by the slew at the tile's clock pin and take their output arcs from the
   tile at each load, and hold at the worst tile inputs reads within 2 ps of
   flat timing on them.
-- The tile's flow report reads setup -1.9 ps on one `rst_n` path where
-  sign-off reads +1.1 ps. The data and capture paths are the same in both.
-  The input delay counts from the register nearest the mean clock arrival,
-  and the flow's report session loads the slow and fast corners together,
-  so it picks the register nearest the mean at both, 3.0 ps later at SS
-  than the one that sign-off picks at SS alone. A session with the slow
-  corner alone reads +1.1 ps on the flow's own extraction. The flow's
-  reports still time both corners in one session.
+- The flow's stage reports at both levels, and the top's final report, time
+  the slow and fast corners in one session, since the same sessions repair
+  timing. The port budgets there count from the register nearest the mean
+  clock arrival at both corners, which can differ from sign-off's by a few
+  ps (the tile's first final report read -1.9 ps on one `rst_n` path where
+  sign-off reads +1.1). The tile's final report now times each corner alone
+  and agrees with sign-off (`runs/hash_tile_route.rst`).
 - No mutant survives at either level (30 of 30 caught at each), but the
   tile's last survivor is caught only by the tile's own testbench, an extra
   bench that `signoff` does not count at a release, where the tile's figure

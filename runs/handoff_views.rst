@@ -5,11 +5,12 @@ The top's timing models are what chip integration times the block with, so
 we compared them with the block itself. The models of the top built by the
 flow of commit 6a3fd73 were 15 to 44 ps optimistic at every input and 17 to
 45 ps optimistic in hold at every output, and with a load on the outputs
-their setup was up to 54 ps optimistic. The views now carry the derate in
-the input checks, come with an early view for hold, are tabled by the slew
-at the clock port and take their output arcs from the block at each load,
-and they agree with the block within 0.4 ps wherever they were compared. The
-tile's views, which the top's sign-off reads, got the same corrections.
+their setup was up to 34 ps optimistic at 20 fF. The views now carry the
+derate in the input checks, come with an early view for hold, are tabled by
+the slew at the clock port and take their output arcs from the block at each
+load, and they agree with the block within 0.4 ps wherever they were
+compared. The tile's views, which the top's sign-off reads, got the same
+corrections.
 
 What the model writer leaves out
 --------------------------------

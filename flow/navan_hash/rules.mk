@@ -41,7 +41,7 @@ navan_hash-pdn: $(TOP)/3_pdn.odb
 navan_hash-place: $(TOP)/4_place.odb $(TOP)/reports/4_place.png
 navan_hash-cts: $(TOP)/5_2_test_hold.odb
 navan_hash-route: $(TOP)/5_4_route.odb
-navan_hash-final: $(TOP)/6_final.gds runs/navan_hash_route.png doc/chain_map.rst
+navan_hash-final: $(TOP)/6_final.gds $(TOP)/reports/6_report.txt runs/navan_hash_route.png doc/chain_map.rst
 navan_hash-views: $(TOP_VIEW_FILES)
 
 # The whole sign-off run
@@ -131,6 +131,18 @@ HASH_TILE_GDS := $(HASH_TILE_VIEWS)/hash_tile.gds
 TOP_GDS_IN := $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_R_220121a.gds $(HASH_TILE_GDS)
 
 $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb
+
+# Timing of the final top on the tile views that sign-off reads, one corner
+# a session. The final stage's own report holds both corners in one
+# session, where the phase clocks' latencies mix the two.
+$(TOP)/reports/6_report.txt: $(TOP)/6_final.odb flow/navan_hash/final_report.tcl flow/navan_hash/reports.tcl \
+		$(TOP_SETTINGS) $(TOP_SDC) $(TOP_TILE_TIMING)
+	for corner in slow fast; do \
+		LEVEL_BUILD=$(TOP) HASH_TILE_VIEWS=$(HASH_TILE_VIEWS) REPORT_CORNER=$$corner $(TOP_OPENROAD) \
+			-log $(TOP)/logs/6_report_$$corner.log flow/navan_hash/final_report.tcl > /dev/null \
+			|| { grep -E "ERROR|Error" $(TOP)/logs/6_report_$$corner.log | tail -5; exit 1; }; \
+	done
+	cat $(TOP)/reports/6_report_slow.txt $(TOP)/reports/6_report_fast.txt > $@
 
 # The final stage writes the DEF beside the database, and a target without
 # a recipe keeps the time make first read, so the GDS also follows the

@@ -115,13 +115,17 @@ the tile's derated views on the same build (`runs/release.rst`).
   by the slew at the tile's clock pin and take their output arcs from the
   tile at each load, and hold at the worst tile inputs reads within 2 ps of
   flat timing on them.
-- The flow's stage reports at both levels, and the top's final report, time
-  the slow and fast corners in one session, since the same sessions repair
-  timing. The port budgets there count from the register nearest the mean
-  clock arrival at both corners, which can differ from sign-off's by a few
-  ps (the tile's first final report read -1.9 ps on one `rst_n` path where
-  sign-off reads +1.1). The tile's final report now times each corner alone
-  and agrees with sign-off (`runs/hash_tile_route.rst`).
+- The flow's stage reports at both levels time the slow and fast corners
+  in one session, since the same sessions repair timing. The port budgets
+  there count from the register nearest the mean clock arrival at both
+  corners, which can differ from sign-off's by a few ps (the tile's first
+  final report read -1.9 ps on one `rst_n` path where sign-off reads
+  +1.1), and the shift phases' latencies mix the two corners (663 ps at SS
+  for `test_phase0` at the top's flops, where the slow corner alone gives
+  718 ps). The final reports of both levels now time each corner alone,
+  the top's on the tile views that sign-off reads, and agree with sign-off
+  (`runs/hash_tile_route.rst`; `runs/navan_hash_route.rst`, section Final
+  report one corner a session).
 - No mutant survives at either level (30 of 30 caught at each), but the
   tile's last survivor is caught only by the tile's own testbench, an extra
   bench that `signoff` does not count at a release, where the tile's figure

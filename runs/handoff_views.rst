@@ -23,8 +23,8 @@ its setup and hold checks, so the checks at the inputs lack 5% of the clock
 and data paths inside the block.
 
 That explains most of the gap between the tile views and flat timing at tile
-0's ``phv_data[194]`` (11.1 ps of hold at FF, in *navan-hash top routing*,
-section Third round). The view misses 5% of the clock path to
+0's ``phv_data[194]`` (11.1 ps of hold at FF, in *navan_hash clock tree, routing and
+ECO*, section Third round). The view misses 5% of the clock path to
 ``u_input.phv_s2[194]`` (134 to 136 ps) and of the 12.8 ps input buffer,
 about 7.4 ps. The views are also written from a sharp clock edge at ``clk``,
 and the top's tree delivers 14.5 ps of slew there at FF. In the tile alone,

@@ -145,6 +145,29 @@ cores. Both pass with the figures above, in 22 and 27 minutes:
 
 The project's own checks do not read this testbench and were not run again.
 
+Drop and cell counts
+--------------------
+
+The summary lines above give one drop a level. The rails and the cell
+counts below were read from the output folders of these two runs and from
+the final layouts of the same build:
+
+================ ============================== ==================================
+Figure           hash_tile                      navan_hash
+================ ============================== ==================================
+IR drop, VDD     1.428 mV, 0.204%               12.555 mV, 1.794%
+IR drop, VSS     1.556 mV, 0.222%               11.526 mV, 1.647%
+Placed cells     22,712 and 820 taps (23,532)   16,850 and 2,705 taps (19,555)
+================ ============================== ==================================
+
+The drops are the worst node of ``ir/VDD.voltage.csv`` and
+``ir/VSS.voltage.csv`` against 0.7 V, the placed cells are ``signoff``'s
+``placed_cells`` figure, and the taps are the ``TAPCELL`` instances in each
+level's final DEF. With eight tiles the block holds 207,811 placed cells
+with taps. The shift workload's power, 22.3 mW at TT (2.84 mW at the top
+and 2.41 to 2.46 mW a tile), is printed by the project's shift IR check
+(``make own-checks``) on the same layouts.
+
 Top sign-off on the tile's derated views
 ----------------------------------------
 

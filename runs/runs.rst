@@ -1,12 +1,14 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something; its record is the file
-named in the last column. The two navan_hash rows at 29d2b3d ran on the
-provisional tile views, the later ones on the routed tile's views. WNS and TNS are setup at SS in func, hold is the
-worst hold slack at FF, all in ps. From the third round on, WNS is the worst
-flop endpoint, since scan lockup latches that borrow time read exactly zero. Placed runs use estimated parasitics and
-ideal clocks.
+Each row is one run of the flow or of sign-off that decided something, and
+its record is the file named in the last column. The two navan_hash rows at
+29d2b3d ran on the provisional tile views, the later ones on the routed
+tile's views. WNS and TNS are setup at SS in func, and hold is the worst
+hold slack at FF, all in ps. From the third round on, WNS is the worst flop
+endpoint, since scan lockup latches that borrow time read exactly zero.
+Placed runs use estimated parasitics and ideal clocks. A dash marks a
+figure that the run did not reach or does not give.
 
 ============ ======== =============== ======= ======= ====== ======== ===== ============ ===========================
 Level        Commit   Stage reached   WNS     TNS     Hold   Overflow DRC   Cell area    Record
@@ -22,7 +24,7 @@ hash_tile    124d4d1  ECO, final      +0.6    0       +9.2   \-       0     3,51
 hash_tile    cd80c61  global route    +5.8    0       +4.6   0        \-    3,511 um2    hash_tile_route.rst
 hash_tile    cd80c61  detailed route  -1.7    -2      +5.5   \-       0     3,511 um2    hash_tile_route.rst
 hash_tile    cd80c61  ECO, final      -1.9    -2      +9.8   \-       0     3,514 um2    hash_tile_route.rst
-navan_hash   29d2b3d  global route    -116.2  -17,543 -2.8   see rec. \-    2,530 um2    navan_hash_route.rst
+navan_hash   29d2b3d  global route    -116.2  -17,543 -2.8   record \-    2,530 um2    navan_hash_route.rst
 navan_hash   29d2b3d  ECO, final      -77.3   -1,199  -39.6  \-       0     2,552 um2    navan_hash_route.rst
 navan_hash   3d78ead  clock tree      0.0     0       +5.0   \-       \-    2,620 um2    navan_hash_route.rst
 navan_hash   3d78ead  global route    0.0     0       +5.5   0        \-    2,648 um2    navan_hash_route.rst
@@ -53,4 +55,9 @@ navan_hash   \-       third round     \-      \-      \-     \-       \-    \-  
 navan_hash   6a3fd73  ECO, final      +10.2   0       +8.1   \-       0     2,604 um2    navan_hash_route.rst, third round
 hash_tile    603a78f  ECO, final      -1.9    -2      +9.8   \-       0     3,514 um2    release.rst, clean clone
 navan_hash   be01e32  ECO, final      +10.2   0       +8.1   \-       0     2,604 um2    release.rst, clean clone, as 6a3fd73
+navan_hash   063c9b7  sign-off        +10.2   0       +8.1   \-       0     2,604 um2    release.rst, tile's derated views
+navan_hash   90d7304  sign-off        +10.2   0       +4.4   \-       0     2,604 um2    release.rst, views tabled by clock slew
+navan_hash   b66b4db  sign-off        +10.2   0       +4.4   \-       0     2,604 um2    release.rst, measured output arcs
+hash_tile    cd4facb  final report    +1.1    0       +9.8   \-       0     3,514 um2    hash_tile_route.rst, one corner a session
+navan_hash   630ffdb  final report    +10.2   0       +4.4   \-       0     2,604 um2    navan_hash_route.rst, one corner a session
 ============ ======== =============== ======= ======= ====== ======== ===== ============ ===========================

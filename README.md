@@ -9,10 +9,10 @@ an 8-bit tag. The top (`navan_hash`) registers and broadcasts the PHV, serves
 in-band configuration packets, delays the PHV so that it leaves with its eight
 results six cycles later, and has staggered-shift scan on four 100 MHz phases.
 
-![hash_tile routed, M3 to M6: the M6 supply straps across, the key bus and mask field wiring in the middle](runs/hash_tile_route.png)
+![hash_tile routed, M3 to M6, with the M6 supply straps across and the key bus and mask field wiring in the middle](runs/hash_tile_route.png)
 
 The design is described in [doc/plan.rst](doc/plan.rst), the ports and
-registers in [doc/interface.rst](doc/interface.rst), the review of the plan
+registers in [doc/interface.rst](doc/interface.rst), the design review
 in [doc/design_review.rst](doc/design_review.rst), and the hand-off views in
 [doc/integration.rst](doc/integration.rst). The runs are in
 [runs/runs.rst](runs/runs.rst). For the tester, the chain and phase map is
@@ -23,69 +23,74 @@ functional and shift workloads at both levels are in `doc/ir`, drawn by
 
 ## Status
 
-The block is signed off. The release run, `make signoff` on a fresh clone
-with an empty build folder, gives SIGNOFF PASS with `signoff run --release`
-at both levels, and the project's own checks pass on that pair. The run was
-started at commit 603a78f and finished at commit a5126d8, whose flow and
-constraints are the same, and its last steps were run as separate commands
-to save time (`runs/release.rst`). Every stage's output equals
-that of the stage-by-stage build that passed sign-off first, the tile of
-commit cd80c61 and the top built by the flow of commit 6a3fd73: the top's
-databases byte for byte, the tile's at least as DEF, and SPEF and GDS files
-apart from their dates. Commit 9f68bda then shortened the compilation of the
-top's testbench without changing any run's output, and both `--release` runs
-were repeated on the signed-off build at commit 1aa4415 with the same
-figures. The top's sign-off now reads the tile's derated and early timing
-views, and its `--release` run on the same build passes, with the top's
-worst hold at FF at +4.4 ps instead of +8.1 ps (`runs/release.rst`,
-section Top sign-off on the tile's derated views). The timing views
-of both levels now take their output arcs from the layout at each load on
-the port, since the model writer's arcs left out the resistance of the long
-result nets (`runs/handoff_views.rst`, section Output arcs at a load), and
-the top's `--release` run passes again on the tile's new views with the
-same hold (`runs/release.rst`, section Top sign-off on the tile's measured
-output arcs). No layout changed for either.
+The block is signed off. `make signoff` on a fresh clone with an empty
+build folder gives SIGNOFF PASS with `signoff run --release` at both
+levels, and the project's own checks pass on that pair
+(`runs/release.rst`). That release run was started at commit 603a78f and
+went on at commit be01e32, which changed only documents and the top's
+timing views. Its last steps were run as separate commands at commit
+a5126d8, whose stages are the same. Every stage's output equals that of the
+stage-by-stage build that passed sign-off first, the tile of commit cd80c61
+and the top built by the flow of commit 6a3fd73. The top's databases are the
+same byte for byte and the tile's at least as DEF, the SPEF and GDS files
+apart from their dates, and the tile's synthesized netlist apart from its
+source paths. Commit 9f68bda
+then shortened the compilation of the top's testbench, and both
+`--release` runs, repeated at commit 1aa4415, gave the same figures.
 
-The RTL is frozen at commit 788a95c: the RTL in `rtl/` has not changed since
-commit 46d2de7, and no run of the first full pass called for a change. Later
-changes to it go through the ECO flow.
+The top's sign-off now reads the tile's derated and early timing views,
+whose output arcs come from the tile's layout at each load on the port
+(`runs/handoff_views.rst`). Repeated on the stage-by-stage build on these
+views, the top's `--release` run passes, and its worst hold at FF is +4.4
+ps instead of +8.1 ps (`runs/release.rst`, sections Top sign-off on the
+tile's derated views and Top sign-off on the tile's measured output arcs).
+No layout changed.
+
+The RTL is frozen at commit 788a95c. The RTL in `rtl/` has not changed
+since commit 46d2de7, and no run of the first full pass called for a
+change. Later changes to it go through the ECO flow.
 
 The stage-by-stage top was built from synthesis by the flow of commit
 1d85ca7, on the views of the tile of commit cd80c61, whose setup and hold at
-each input are tables of the slew at the pin. Its first two ECO rounds were run by the flow
-of commit 75378e0. They keep the extraction and estimate only the nets they
-change, and they delay the clocks of tiles 3 and 7 and of late D2 flops,
-whose outputs have 400 ps to spare. They ended 9.0 ps short on one input
-path into S1, with flat timing 2.3 ps short of hold into tiles 0 and 4. The
-third round (commit 6a3fd73) shortens the hold cell on that input path and
-gives every tile input under 24 ps of hold on the views a hold cell, since
-flat timing reads those inputs up to 14 ps worse. Every round routes every
-net again. The causes and the runs are in `runs/navan_hash_route.rst`.
+each input are tables of the slew at the pin. Its first ECO round was run
+by the flow of commit 60453bd and its second by that of commit 75378e0. Both
+keep the extraction and estimate only the nets they change, and they delay
+the clocks of tiles 3 and 7 and of late D2 flops, whose outputs have 400 ps
+to spare. They ended 8.4 ps short on one input path into S1, with flat
+timing 2.3 ps short of hold into tiles 0 and 4. The third round (commit
+6a3fd73) shortens the hold cell on that input path. It also gives a hold
+cell to every tile input under 24 ps of hold on the views that has at least
+40 ps of setup, since flat timing reads those inputs up to 14 ps worse.
+Every round routes every net again. The causes and the runs are in
+`runs/navan_hash_route.rst`.
 
-Figures below come from the release run of commit a5126d8, whose tile and
-top equal the tile of commit cd80c61 and the top built by the flow of commit
-6a3fd73. The signoff runs are its `signoff run --release` at each level,
-apart from the top's hold, which comes from the repeat of the top's run on
-the tile's derated views on the same build (`runs/release.rst`).
+Figures below come from the release run (`runs/release.rst`) unless the
+table names another run. The top's hold comes from the repeat on the tile's
+derated views, and the top's setup at its worst flop from the final report
+of the stage-by-stage top (`runs/navan_hash_route.rst`, sections Third
+round and Final report one corner a session).
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| 1.20 GHz (833 ps) at SS, 5% OCV, 25 ps uncertainty | tile +1.1 ps, top +10.2 ps at its worst flop (signoff: setup passes in every mode and corner at both levels) | signoff runs |
-| Hold at FF, 8 ps uncertainty | tile +9.8 ps; top +4.4 ps at a tile's scan input, +8.1 ps on the tile's first views (signoff: hold passes in every mode at both levels) | signoff runs |
-| Setup and hold clean in func, shift and capture | yes at both levels (signoff slack: tile 45 of 45 items, top 45 of 45). Flat timing has no failing endpoint in any mode and corner, worst hold +6 ps in func at FF | signoff runs, own check flat_timing |
+| 1.20 GHz (833 ps) at SS, 5% OCV, 25 ps uncertainty | tile +1.1 ps, top +10.2 ps at its worst flop. `signoff` passes setup in every mode and corner at both levels | signoff runs, top's final report |
+| Hold at FF, 8 ps uncertainty | tile +9.8 ps, top +4.4 ps at a tile's scan input (+8.1 ps on the tile's first views). `signoff` passes hold in every mode at both levels | signoff runs, top's repeat on the derated views |
+| Setup and hold clean in func, shift and capture | yes at both levels, 45 of 45 items of `signoff`'s slack check at each. Flat timing has no failing endpoint in any mode and corner, worst hold +6 ps in func at FF | signoff runs, own check flat_timing |
 | Latency at most 8 cycles, PHV aligned with results | 6 cycles | bench workload run |
 | Eight lookups a cycle | 8.000 | bench workload run |
-| Tile starting utilization 54% | 54.0% (core 109.566 x 55.080 um, outline 111.726 x 57.240 um), 58.2% final | hash_tile floorplan, own check utilization |
+| Tile starting utilization 54% | 54.0% (core 109.566 x 55.080 um, outline 111.726 x 57.240 um), 58.2% final | tile floorplan (`doc/plan.rst`), own check utilization |
 | SLVT at most 25% of cells per level | 0% at both levels (no SLVT in the Vt list) | own check slvt_share |
 | Hold buffers under 8% of cell area per level | tile 1.74%, top 6.21% | own check hold_buffers |
 | Adjacent shift phases at least 2.0 ns apart at the flops | 2.049 ns, phases 1 to 2 at SS, timed flat | own check phase_separation |
 | At most 48 chains, balanced within 10% | 48 chains of 779 to 784 flops (0.6%), 48 lockup latches, 9 flops outside the chains | own check chains |
 | Shift simulation through every chain on every phase | 48 chains of 784 bits on the four phases, 37,632 bits checked | own check scan_shift_sim |
-| Static IR drop at most 3% per rail at 1.25x peak power | tile 0.204% VDD and 0.222% VSS against its 0.4% share; top 1.79% VDD and 1.65% VSS against its 2.0% share; shift workload 0.50% VDD and 0.44% VSS at 1.25 times its 22.3 mW, both levels together | signoff ir, own check shift_ir |
+| Static IR drop at most 3% per rail at 1.25x peak power | tile 0.204% VDD and 0.222% VSS against its 0.4% share, top 1.79% VDD and 1.65% VSS against its 2.0% share. The shift workload gives 0.50% VDD and 0.44% VSS at 1.25 times its 22.3 mW, both levels together | signoff ir, own check shift_ir (`runs/release.rst`, section Drop and cell counts) |
 | No control output unknown after reset (four-state) | pass | own check four_state |
-| About 207,000 placed cells | 207,811 with taps: 188,256 in the eight tiles (8 x 23,532) and 19,555 at the top (16,850 and 2,705 taps) | tile final, top final |
+| About 207,000 placed cells | 207,811 with taps, 188,256 in the eight tiles (8 x 23,532) and 19,555 at the top (16,850 and 2,705 taps) | signoff placed cells and the final layouts' taps (`runs/release.rst`, section Drop and cell counts) |
 
 ## Open items
+
+Nothing stands in `signoff/pending`. The items below are known limits of
+the flow and of the records, none of which fails a check.
 
 - The ECO's incremental route of only the touched nets stops with
   DRT-0206 on input port nets that the round did not touch (three of them,
@@ -94,7 +99,8 @@ the tile's derated views on the same build (`runs/release.rst`).
   The cause in the router was not found. An incremental route of the final
   top with one internal net's wires removed ended clean, without DRT-0206,
   but it worked through the whole die twice and took 74 minutes on six
-  threads, so an incremental round would save little.
+  threads, so an incremental round would save a quarter of the route at
+  most.
 - The third ECO round's last `repair_design` stopped with RSZ-0074 on a net
   that the round had not changed (its global route reached 1 of 2 pins), so
   that round only counts slew and load violations (none) and leaves them to
@@ -103,40 +109,36 @@ the tile's derated views on the same build (`runs/release.rst`).
   its incremental global route incomplete. The cause in the tool was not
   found.
 - The top's flow was built on, and still reads, the tile's first timing
-  views, whose input checks leave out the 5% derate of the tile's own paths
-  (`write_timing_model` ignores derates) and whose outputs have only their
+  views. Their input checks leave out the 5% derate of the tile's own paths
+  (`write_timing_model` ignores derates), and their outputs have only their
   late arrival. On those views flat timing reads hold at the tile inputs up
-  to 14 ps worse, which the ECO covered with a 24 ps margin. The tile now
-  also has derated and early views, which the top's sign-off and the top's
-  own views read, and the top passes sign-off on them
-  (`runs/handoff_views.rst`, section Tile views). A change to the views
-  that the flow reads rebuilds the top from synthesis, so the flow keeps the
-  first ones until the top is built again. The new views are also tabled
-  by the slew at the tile's clock pin and take their output arcs from the
-  tile at each load, and hold at the worst tile inputs reads within 2 ps of
-  flat timing on them.
+  to 14 ps worse, which the third ECO round covered with a 24 ps margin.
+  The top's sign-off and its own views read the tile's derated and early
+  views instead (`runs/handoff_views.rst`, section Tile views), on which
+  hold at the worst tile inputs reads within 2 ps of flat timing. A change
+  to the views that the flow reads rebuilds the top from synthesis, so the
+  flow keeps the first ones until the top is built again.
 - The flow's stage reports at both levels time the slow and fast corners
   in one session, since the same sessions repair timing. The port budgets
   there count from the register nearest the mean clock arrival at both
-  corners, which can differ from sign-off's by a few ps (the tile's first
-  final report read -1.9 ps on one `rst_n` path where sign-off reads
-  +1.1), and the shift phases' latencies mix the two corners (663 ps at SS
-  for `test_phase0` at the top's flops, where the slow corner alone gives
-  718 ps). The final reports of both levels now time each corner alone,
-  the top's on the tile views that sign-off reads, and agree with sign-off
-  (`runs/hash_tile_route.rst`; `runs/navan_hash_route.rst`, section Final
-  report one corner a session).
-- No mutant survives at either level (30 of 30 caught at each), but the
-  tile's last survivor is caught only by the tile's own testbench, an extra
-  bench that `signoff` does not count at a release, where the tile's figure
-  is 29 of 30 (96.7% against the bar of 85%). The top cannot reach it,
-  because it resets the tile's read strobe together with the tile
-  (`runs/verification.rst`).
+  corners, which can differ from sign-off's by a few ps, and the shift
+  phases' latencies mix the two corners (663 ps at SS for `test_phase0` at
+  the top's flops, where the slow corner alone gives 718 ps). The final
+  reports of both levels time each corner alone, the top's on the tile
+  views that sign-off reads, and they agree with sign-off
+  (`runs/hash_tile_route.rst`, and `runs/navan_hash_route.rst`, section
+  Final report one corner a session).
+- One of the tile's 30 mutants (the reset of the tile's read strobe in S2)
+  is caught only by the tile's own testbench. CI runs that bench too and
+  catches 30 of 30 at each level. A release counts only the top's
+  testbench, where the tile's figure is 29 of 30 (96.7% against the bar of
+  85%). The top cannot reach this mutant, because it resets the tile's
+  read strobe together with the tile (`runs/verification.rst`).
 
 ## Using the repository
 
-Tools: the `signoff` command installed on the machine (the project's
-sign-off; only SIGNOFF PASS is signed off), OpenROAD and OpenSTA, Yosys with
+Tools: the `signoff` command installed on the machine, which is the
+project's sign-off (only SIGNOFF PASS is signed off), OpenROAD and OpenSTA, Yosys with
 `read_slang`, OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform,
 Verilator 5, Icarus Verilog, KLayout and Python 3.11.
 

@@ -187,11 +187,12 @@ All five cases below held and the plan was changed for each.
        low for those slots.
 
 
-Runs at the first full pass
----------------------------
+Runs for each finding
+---------------------
 
-Each finding above has its run at the first full pass of both levels. Where
-a run is still open, the miss stands in ``signoff/pending`` with its figure.
+Each of the first seven findings has its run at the first full pass of both
+levels, and the later five have theirs in the release run. Nothing stands
+in ``signoff/pending`` since that release run (commit a5126d8).
 
 .. list-table::
    :header-rows: 1
@@ -210,8 +211,9 @@ a run is still open, the miss stands in ``signoff/pending`` with its figure.
        at the top, and in the flat timing check.
      - ``signoff`` on the final top (commit 704bce0): setup and hold pass in
        capture at SS and FF. Flat timing of that top in capture: setup +773
-       ps at SS and hold +3 ps at FF. Its one miss is setup in func, on the
-       broadcast (``signoff/pending``).
+       ps at SS and hold +3 ps at FF. Its one miss then was setup in func, on
+       the broadcast, which the ECO rounds closed. In the release run both
+       checks pass in every mode.
    * - 3
      - The scan shift simulation through all 48 chains on all four phases,
        and the chain check of the flops outside chains.
@@ -232,10 +234,40 @@ a run is still open, the miss stands in ``signoff/pending`` with its figure.
        that top. The maps of both workloads are in ``doc/ir``.
    * - 6
      - Global-route overflow and the nets across each 10 um cut of the spine.
-     - No overflow on the real tile views. The busiest cut is at the west
-       end, 533 of 832 M4 tracks (64%); elsewhere at most 54%.
+     - No overflow on the real tile views (commit 3d78ead). The busiest cut
+       is at the west end, with 533 of 832 M4 tracks (64%), and no other cut
+       uses more than 54%.
    * - 7
      - Placed timing at SS of the broadcast, decode and read-return paths.
-     - Placed on provisional views: broadcast +0.5 ps, input decode +57.5 ps,
-       read return +334 ps and +253 ps. On the real views the top met setup
-       at global route (0.0 ps after repair with 25 ps of margin).
+     - Placed on provisional views (commit e891459), the broadcast reads
+       +0.5 ps, the input decode +57.5 ps and the read return +334 ps and
+       +253 ps. On the real views the top met setup at global route (0.0 ps
+       after repair with 25 ps of margin).
+   * - 8
+     - The test-mode bench run in gate simulation from all ones and from
+       random starts, the four-state simulation with ``test_clk`` stopped and
+       the scan-enable flops unknown, and func timing with ``test_mode`` = 0.
+     - The gate-level runs pass from all ones and from three random starts on
+       the synthesized and final netlists (*Testbench coverage and mutants*,
+       section RTL and netlist). The four-state simulation passes in the
+       release run, and so does func timing at every corner.
+   * - 9
+     - ``signoff`` port budgets and port-register skew of ``core_clk`` at SS,
+       TT and FF, and flat timing across the hierarchy.
+     - Pass in the release run. The slack check passes 45 of 45 items and
+       the clock check 33 of 33 at the top, and flat timing has no failing
+       endpoint.
+   * - 10
+     - The scan shift simulation, which stops ``test_clk`` to release
+       ``test_rst_n``, and the bench's phase monitor, which fails when a
+       chain's ``scan_out`` moves on another edge than its phase.
+     - Pass in the release run, with 37,632 bits checked on 48 chains, and in
+       the bench's test-mode run on the RTL and both netlists.
+   * - 11
+     - The bench's reset-release run, which releases ``core_rst_n`` at random
+       points in the cycle and sends the first PHV at the fifth edge.
+     - Pass on the RTL and on both netlists in the release run.
+   * - 12
+     - The bench case with ``phv_in_cfg`` high and command-like data in idle
+       cycles (interface run).
+     - Pass on the RTL and on both netlists in the release run.

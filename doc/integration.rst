@@ -15,7 +15,9 @@ Views
 
 ``make navan_hash-views`` writes the views from the final database into
 ``build/navan_hash/views``, and ``make hash_tile-views`` the tile's into
-``build/hash_tile/views``. ``make`` builds both sets.
+``build/hash_tile/views``. ``make`` builds both sets. The figures in this
+section come from the views of the signed-off block (release run, commit
+a5126d8), as the run record *Hand-off timing models* gives them.
 
 ================================= ==============================================================
 File                              Contents

@@ -17,14 +17,15 @@ Parameters
 ----------
 
 The sizes are constants of the package ``navan_pkg``, so no instance overrides
-them. ``WAYS`` is 3 until the first synthesis count sets it to 2 or 3. Widths
-below are written as formulas, with the value at three ways in brackets.
+them. ``WAYS`` is 2, as the first synthesis count set it (*navan-hash plan*,
+section Size). Widths below are written as formulas, with the value at two
+ways in brackets.
 
 =============== ================================ =====================
 Parameter       Meaning                          Value
 =============== ================================ =====================
-``WAYS``        cuckoo ways per tile             2 or 3
-``HASH_BITS``   hash width, ``10*WAYS + 8``      28 or 38
+``WAYS``        cuckoo ways per tile             2
+``HASH_BITS``   hash width, ``10*WAYS + 8``      28
 ``PHV_BITS``    PHV width                        512
 ``KEY_BITS``    key width                        96
 ``TILE_CHAINS`` scan chains per tile             6
@@ -93,7 +94,7 @@ Ports of ``navan_hash``
      - Bit t is high when tile t returns a result for the leaving PHV
    * - ``result_index``
      - out
-     - ``80*WAYS`` (240)
+     - ``80*WAYS`` (160)
      - ``core_clk``
      - Bucket indices, ``10*WAYS`` bits per tile
    * - ``result_tag``
@@ -131,7 +132,7 @@ Ports of ``navan_hash``
      - out
      - 48
      - phase of the chain
-     - Scan chain outputs, tied low until scan insertion
+     - Scan chain outputs
 
 
 Ports of ``hash_tile``
@@ -191,7 +192,7 @@ each of its outputs is driven directly by a flop.
      - Result of a lookup while the CONTROL enable is set
    * - ``result_index``
      - out
-     - ``10*WAYS`` (30)
+     - ``10*WAYS`` (20)
      - ``clk``
      - Index of way w in bits ``10w+9:10w``
    * - ``result_tag``
@@ -215,7 +216,7 @@ each of its outputs is driven directly by a flop.
      - out
      - 6
      - ``clk``
-     - Scan chain outputs, tied low until scan insertion
+     - Scan chain outputs
 
 The top raises at most one of ``phv_valid``, ``cfg_write`` and ``cfg_read`` in a
 cycle. The tile's behaviour with two of them high is not specified.
@@ -703,10 +704,9 @@ scan-enable flops. Each tile has six chains on its phase. The block has 48
 chains, ``scan_in[i]`` to ``scan_out[i]``, twelve on each phase. A chain is one
 tile chain joined to a segment of the top group on the same phase, with a
 lockup latch at every junction of a tile chain and a top segment. No chain
-crosses to another phase. At three ways a chain holds about 990 flops (a
-planning estimate).
+crosses to another phase. As built, a chain holds 779 to 784 flops.
 
 A chain on phase p takes ``scan_in[i]`` at the rising edges of
 ``test_phase<p>`` and changes ``scan_out[i]`` after them. The full chain and
-phase map, with each chain's phase, length and flop order, comes with scan
-insertion. Until then ``scan_out`` is tied low and ``scan_in`` has no load.
+phase map, with each chain's phase, length and flop order, is given in
+*navan-hash scan chain and phase map*.

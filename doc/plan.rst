@@ -252,7 +252,9 @@ Top total                                                        3,558      3,47
 ================================================================ ========== ==========
 
 At three ways the block holds 8 x 5,482 + 3,558 = 47,414 flops, of which 47,405
-are on chains. Over 48 chains that is about 990 a chain.
+are on chains. Over 48 chains that is about 990 a chain. As built at two ways,
+the chains hold 779 to 784 flops each, with 48 lockup latches and the nine
+test-control flops outside them (release run, commit a5126d8).
 
 Each tile has six chains, all on its phase, through ``scan_in[5:0]`` and
 ``scan_out[5:0]`` on its pin edge, so a tile chain holds about 914 flops. The top
@@ -274,7 +276,8 @@ feed the column-mask AND gates to zero. Random fill in the masks and the key
 then cannot reach the AND gates and the first two XOR levels, which hold most
 of the hash logic. ``scan_en`` also drives the SE pins of the clock gates.
 
-The chain and phase map for the tester comes with scan insertion.
+The chain and phase map for the tester is *navan-hash scan chain and phase
+map*, written from the chains of the final top.
 
 
 Levels and floorplan
@@ -397,8 +400,8 @@ Total                                               580
 
 The height is two tile rows and the spine, 2 x 63 + 40 = 166 um, plus 2 um at
 the north and south edges for the pins, or 170 um. The planning die is
-therefore 580 x 170 um (98,600 um2). It follows the tile estimate, so it will
-move when the measured tile area replaces it.
+therefore 580 x 170 um (98,600 um2). On the measured tile the die is
+508.464 x 156.600 um (79,626 um2), as first built at commit 3d78ead.
 
 ========= ============================================================ ==========
 Edge      Ports                                                        Pins
@@ -426,8 +429,10 @@ Power
 The tile's grid has M1 and M2 rails and M5 and M6 straps, and its supply pins
 are M6 stripes. Each net's M5 straps repeat every 2.7 um and its M6 straps
 every 5.4 um. With the M5 straps at 5.4 um the rails between them dropped
-0.41% beside the large clock buffers, just over the tile's share below. The top adds M7 straps, which drop onto the tiles' M6 stripes
-and the spine's grid, and M8 and M9 straps fed from the bumps. The bumps
+0.41% beside the large clock buffers in the tile's first sign-off run (commit
+124d4d1), just over the tile's 0.4% share. The top adds M7 straps, which
+drop onto the tiles' M6 stripes and the spine's grid, and M8 and M9 straps
+fed from the bumps. The bumps
 form a 50 um array over the whole block with VDD and VSS in a checkerboard, so
 each rail has one bump per 5,000 um2. Each bump is modelled as a 20 um pad on M9
 whose straps carry the feed points.
@@ -445,8 +450,8 @@ placement of the hot registers rather than take stock settings. The east strip
 is the clearest case. Packed at the east end of the spine, the delay line
 would draw about 10 mW from the nearest bump of each rail, about 3.2% of drop.
 Spread over the 170 um height it draws from the bumps of three or four rows
-instead. These
-power figures are estimates until the workloads below are run.
+instead. These power figures are estimates until the workloads below are
+run.
 
 The functional workload is the testbench's sustained run, with random keys and
 masks in all tiles and a lookup in each cycle. The shift workload is the scan

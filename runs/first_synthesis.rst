@@ -15,8 +15,8 @@ Netlist                  Cells    Flops    Gates   Inverters    Area (um2)
 ``navan_hash`` (top)     7,311    3,557    0       3,404        (macros in)
 ======================== ======== ======== ======= ============ ===========
 
-About half the inverters sit behind flops: the ASAP7 flops that have scan
-twins (``DFFHQN``, ``SDFH``) have only an inverted output.
+About half the inverters sit behind flops, because the ASAP7 flops that have
+scan twins (``DFFHQN``, ``SDFH``) have only an inverted output.
 
 The specification's total of about 207,000 placed cells is the block at two
 ways by its own estimates (24,000 a tile and 15,000 at the top). From these

@@ -103,8 +103,8 @@ At FF, inputs also agreed within 0.01 ps at a slew of 200 ps and with a
 port load of 5 and 20 fF on the outputs. Outputs with a load were
 compared later (section Output arcs at a load). The TT
 views, the ``scan_out`` ports and the shift and capture modes were not
-compared. The comparison was run by hand from a scratch folder and is not
-part of ``make``.
+compared. The comparison was run outside the flow, from a scratch folder, and is
+not part of ``make``.
 
 The views were rebuilt with ``make navan_hash-views`` on the final top of
 the flow of commit 6a3fd73 (all 794 outputs moved, 1,124 checks corrected in
@@ -139,7 +139,7 @@ SS tabled   0.0              0.0              -20.5 to -7.4    0.0
 At 0 ps the tabled views agree with the block as before. The output setup
 column is the SDC's 5 fF, which the late views counted on top of a
 reader's load (section Output arcs at a load).
-The comparison was run by hand from a scratch folder, on the ports of
+The comparison was run outside the flow, from a scratch folder, on the ports of
 ``phv_in`` and the PHV and result outputs.
 
 
@@ -261,8 +261,8 @@ block within 0.01 ps at every load of their tables that was timed (0, 5, 10,
 points they are within 0.36 ps (7 fF at 40 ps, and 15 fF at 30 ps on
 ``core_clk``, at SS and FF), and the input checks are unchanged. At TT, and
 on the 48 ``scan_out`` ports at TT and SS, they agree within 0.01 ps at 0, 5
-and 20 fF as well. The comparison was run by hand from a scratch folder and
-is not part of ``make``.
+and 20 fF as well. The comparison was run outside the flow, from a scratch
+folder, and is not part of ``make``.
 
 The tile's views now take their output arcs the same way, from
 ``flow/hash_tile/views.tcl`` at the same loads, and

@@ -21,10 +21,11 @@ across the mask field, whose enables also need 61 ps of setup. The read mux
 took the raw 7-bit address, which fanned out to about 3,700 mux inputs through
 three buffer levels before any mux logic (-38 ps).
 
-Fixes in the RTL (commit 46d2de7): the interface leaves open whether a write at
-the reset edge lands, so the strobes are no longer gated by ``rst_n``; the read
-address is predecoded in S2 into a one-hot group of eight words and a one-hot
-word, 24 flops, so S3 holds only the AND-OR of the words. ``WAYS`` went to 2 in
+Two fixes went into the RTL at commit 46d2de7. The interface leaves open
+whether a write at the reset edge lands, so the strobes are no longer gated by
+``rst_n``. The read address is predecoded in S2 into a one-hot group of eight
+words and a one-hot word (24 flops), so S3 holds only the AND-OR of the
+words. ``WAYS`` went to 2 in
 the same commit (see the record of the first synthesis).
 
 ==================== ================= =================

@@ -10,7 +10,7 @@ and a 40 um spine between the rows.
 
 Placed at SS in func with ideal clocks, the top met setup with no margin and
 had no hold miss at FF before any hold repair. Global routing of the placed
-top showed no overflow (14.3% of the routing used; M2 29.6%, M7 0.6%).
+top showed no overflow, with 14.3% of the routing used (M2 29.6%, M7 0.6%).
 
 =================================== ========
 Path                                Slack
@@ -26,7 +26,7 @@ S6 to ``result``                    +66 ps
 The broadcast is the path to watch. It runs from one S1 flop per bit at the
 west end to tile 3's pins 450 um east, and the provisional views put the
 tile's own pin-to-S2 time at a guess. These figures are therefore estimates
-until the real tile views replace the provisional ones; the real tile is
+until the real tile views replace the provisional ones. The real tile is
 smaller (109.6 x 55.1 um core), which shortens the spine. If the broadcast
 fails after the clock tree, the plan's spare spine register is the fix.
 

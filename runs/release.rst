@@ -86,8 +86,17 @@ twelve:
    figures: ... power_mw=123.62 period_ns=0.833 setup_slack_ns=0 hold_slack_ns=0.008069 timed_endpoints=39364 ...
    SIGNOFF PASS navan_hash: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
+Checks that had nothing to judge are listed as not applicable, with
+``signoff``'s own reasons. Neither configuration freezes anything
+(``frozen``), because no ECO has been asked for, and neither lists a
+committed view to rebuild (``rebuilt``) or a planted fault (``faults``). The
+kit has no antenna rules (``antenna``). The tile holds no macro
+(``macros``) and no hardened block (``levels``), and it has no goal with a
+bound (``goals``), because the throughput and latency goals belong to the
+top.
+
 At a release the tile's mutant figure is that of the top's workload test
-alone, 29 of 30 (96.7% against the bar of 85%). The survivor is caught by
+alone, 29 of 30 (96.7% against the limit of 85%). The survivor is caught by
 the tile's own testbench, which a release does not count, and the top
 cannot reach it (``runs/verification.rst``). The top's figure is 30 of 30.
 The ``lock`` check passed at both levels, and ``record`` found every main

@@ -10,6 +10,15 @@ endpoint, since scan lockup latches that borrow time read exactly zero.
 Placed runs use estimated parasitics and ideal clocks. A dash marks a
 figure that the run did not reach or does not give.
 
+The pictures in this folder are written by the flow. ``make`` copies each
+level's placement picture (``flow/common/placement_image.py``, with the
+worst setup path in red) and draws the routed layout from the final GDS
+(``flow/hash_tile/layout_image.py`` and ``flow/navan_hash/layout_image.py``).
+The committed ones come from the tile of commit cd80c61 and the top of
+commit 6a3fd73, the builds that the release run repeated. The main figures
+in ``runs/signoff.csv`` are written by ``signoff run --record``, and the
+``record`` check compares each run with them.
+
 ============ ======== =============== ======= ======= ====== ======== ===== ============ ===========================
 Level        Commit   Stage reached   WNS     TNS     Hold   Overflow DRC   Cell area    Record
 ============ ======== =============== ======= ======= ====== ======== ===== ============ ===========================
@@ -58,6 +67,6 @@ navan_hash   be01e32  ECO, final      +10.2   0       +8.1   \-       0     2,60
 navan_hash   063c9b7  sign-off        +10.2   0       +8.1   \-       0     2,604 um2    release.rst, tile's derated views
 navan_hash   90d7304  sign-off        +10.2   0       +4.4   \-       0     2,604 um2    release.rst, views tabled by clock slew
 navan_hash   b66b4db  sign-off        +10.2   0       +4.4   \-       0     2,604 um2    release.rst, measured output arcs
-hash_tile    cd4facb  final report    +1.1    0       +9.8   \-       0     3,514 um2    hash_tile_route.rst, one corner a session
-navan_hash   630ffdb  final report    +10.2   0       +4.4   \-       0     2,604 um2    navan_hash_route.rst, one corner a session
+hash_tile    cd4facb  final report    +1.1    0       +9.8   \-       0     3,514 um2    hash_tile_route.rst, one corner per session
+navan_hash   630ffdb  final report    +10.2   0       +4.4   \-       0     2,604 um2    navan_hash_route.rst, one corner per session
 ============ ======== =============== ======= ======= ====== ======== ===== ============ ===========================

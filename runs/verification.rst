@@ -381,7 +381,7 @@ the kept configuration. The top never raises two strobes at once, but the
 interface says that a tile in reset ignores its inputs, so all three are held.
 The run simulates 1.0 us in 0.01 s.
 
-Two patches in tests/cases plant the survivors by hand in a copy of the RTL
+Two patches in tests/cases plant the survivors in a copy of the RTL
 (``read_s1_lost_reset.patch`` and ``cfg_read_s2_lost_reset.patch``). Built with
 Verilator as ``signoff`` builds the benches, the new case of ``reset_release``
 fails in all three of its repeats, at the read sampled at edge 3 after the

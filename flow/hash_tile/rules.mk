@@ -27,7 +27,8 @@ hash_tile-place: $(TILE)/4_place.odb $(TILE)/reports/4_place.png
 hash_tile-cts: $(TILE)/5_cts.odb
 hash_tile-grt: $(TILE)/5_1_grt.odb
 hash_tile-route: $(TILE)/5_2_route.odb
-hash_tile-final: $(TILE)/6_final.odb $(TILE)/6_final.gds $(TILE)/reports/6_final_timing.txt
+hash_tile-final: $(TILE)/6_final.odb $(TILE)/6_final.gds $(TILE)/reports/6_final_timing.txt \
+	runs/hash_tile_place.png runs/hash_tile_route.png
 hash_tile-views: $(TILE_VIEW_FILES)
 
 # Synthesis
@@ -154,6 +155,13 @@ $(TILE_VIEWS)/hash_tile.gds: $(TILE)/6_final.gds
 
 $(TILE)/reports/4_place.png: $(TILE)/4_place.odb flow/common/placement_image.py
 	$(PYTHON) flow/common/placement_image.py $(TILE)/reports/4_place_cells.tsv $(TILE)/reports/4_place_worst_path.txt $@
+
+# Pictures of the placed and routed tile for the run records
+runs/hash_tile_place.png: $(TILE)/reports/4_place.png
+	cp $< $@
+
+runs/hash_tile_route.png: $(TILE)/6_final.gds flow/hash_tile/layout_image.py
+	$(PYTHON_EXE) flow/hash_tile/layout_image.py $< $(ASAP7)/KLayout/asap7.lyp $@
 
 # Checks on the placed tile
 hash_tile-early: $(TILE)/4_place.odb

@@ -41,7 +41,8 @@ navan_hash-pdn: $(TOP)/3_pdn.odb
 navan_hash-place: $(TOP)/4_place.odb $(TOP)/reports/4_place.png
 navan_hash-cts: $(TOP)/5_2_test_hold.odb
 navan_hash-route: $(TOP)/5_4_route.odb
-navan_hash-final: $(TOP)/6_final.gds $(TOP)/reports/6_report.txt runs/navan_hash_route.png doc/chain_map.rst
+navan_hash-final: $(TOP)/6_final.gds $(TOP)/reports/6_report.txt runs/navan_hash_place.png \
+	runs/navan_hash_route.png doc/chain_map.rst
 navan_hash-views: $(TOP_VIEW_FILES)
 
 # The whole sign-off run
@@ -211,7 +212,10 @@ $(TOP_VIEWS)/navan_hash.gds: $(TOP)/6_final.gds
 	@mkdir -p $(TOP_VIEWS)
 	cp $< $@
 
-# Layout picture of the routed top for the run records
+# Pictures of the placed and routed top for the run records
+runs/navan_hash_place.png: $(TOP)/reports/4_place.png
+	cp $< $@
+
 runs/navan_hash_route.png: $(TOP)/6_final.gds flow/navan_hash/layout_image.py
 	$(PYTHON_EXE) flow/navan_hash/layout_image.py $< $(ASAP7)/KLayout/asap7.lyp $@
 

@@ -11,6 +11,9 @@ results six cycles later, and has staggered-shift scan on four 100 MHz phases.
 
 ![hash_tile routed, M3 to M6, with the M6 supply straps across and the key bus and mask field wiring in the middle](runs/hash_tile_route.png)
 
+The routed tile of commit cd80c61, as the release run rebuilt it, drawn
+by `flow/hash_tile/layout_image.py`.
+
 The design is described in [doc/plan.rst](doc/plan.rst), the ports and
 registers in [doc/interface.rst](doc/interface.rst), the design review
 in [doc/design_review.rst](doc/design_review.rst), and the hand-off views in
@@ -18,37 +21,42 @@ in [doc/design_review.rst](doc/design_review.rst), and the hand-off views in
 [runs/runs.rst](runs/runs.rst). For the tester, the chain and phase map is
 [doc/chain_map.rst](doc/chain_map.rst), written by
 `flow/navan_hash/chain_map.py` from the final top. The IR maps of the
-functional and shift workloads at both levels are in `doc/ir`, drawn by
-`scripts/ir_map.py` when `make own-checks` runs the shift IR check.
+functional and shift workloads at both levels are in `doc/ir`, written by
+the shift IR check (`scripts/check_shift_ir.py`, drawing with
+`scripts/ir_map.py`) when `make own-checks` runs. The pictures in `runs/`
+are written by the flow (`runs/runs.rst`).
 
 ## Status
 
 The block is signed off. `make signoff` on a fresh clone with an empty
 build folder gives SIGNOFF PASS with `signoff run --release` at both
-levels, and the project's own checks pass on that pair
-(`runs/release.rst`). That release run was started at commit 603a78f and
-went on at commit be01e32, which changed only documents and the top's
-timing views. Its last steps were run as separate commands at commit
-a5126d8, whose stages are the same. Every stage's output equals that of the
-stage-by-stage build that passed sign-off first, the tile of commit cd80c61
-and the top built by the flow of commit 6a3fd73. The top's databases are the
-same byte for byte and the tile's at least as DEF, the SPEF and GDS files
-apart from their dates, and the tile's synthesized netlist apart from its
-source paths. Commit 9f68bda
-then shortened the compilation of the top's testbench, and both
-`--release` runs, repeated at commit 1aa4415, gave the same figures.
+levels, and the project's checks pass on that pair (`runs/release.rst`).
+The RTL is frozen at commit 788a95c and has not changed since commit
+46d2de7. Later changes to it go through the ECO flow.
 
-The top's sign-off now reads the tile's derated and early timing views,
-whose output arcs come from the tile's layout at each load on the port
-(`runs/handoff_views.rst`). Repeated on the stage-by-stage build on these
-views, the top's `--release` run passes, and its worst hold at FF is +4.4
-ps instead of +8.1 ps (`runs/release.rst`, sections Top sign-off on the
-tile's derated views and Top sign-off on the tile's measured output arcs).
-No layout changed.
+| Run | Commit |
+|---|---|
+| Release run started | 603a78f |
+| Release run continued, after changes to documents and the top's timing views only | be01e32 |
+| Release run's last steps, run as separate commands on the same stages | a5126d8 |
+| Both `--release` runs repeated after a faster testbench compile (commit 9f68bda), with the same figures | 1aa4415 |
+| Top's sign-off repeated on the tile's derated views | 063c9b7 |
+| The same, with the views tabled by clock slew | 90d7304 |
+| The same, with output arcs measured at each load | b66b4db |
+| Top's final report, one corner per session | 630ffdb |
 
-The RTL is frozen at commit 788a95c. The RTL in `rtl/` has not changed
-since commit 46d2de7, and no run of the first full pass called for a
-change. Later changes to it go through the ECO flow.
+Every stage of the release run gave the same output as the stage-by-stage
+build that passed sign-off first, which is the tile of commit cd80c61 and
+the top built by the flow of commit 6a3fd73. The top's databases match byte
+for byte. The tile's match as DEF, its SPEF and GDS files differ only in
+their dates, and its synthesized netlist only in its source paths.
+
+The top's sign-off reads the tile's derated and early timing views, whose
+output arcs come from the tile's layout at each load on the port
+(`runs/handoff_views.rst`). On these views the top's `--release` run
+passes, and its worst hold at FF is +4.4 ps instead of +8.1 ps
+(`runs/release.rst`, sections Top sign-off on the tile's derated views and
+Top sign-off on the tile's measured output arcs). No layout changed.
 
 The stage-by-stage top was built from synthesis by the flow of commit
 1d85ca7, on the views of the tile of commit cd80c61, whose setup and hold at
@@ -60,7 +68,7 @@ to spare. They ended 8.4 ps short on one input path into S1, with flat
 timing 2.3 ps short of hold into tiles 0 and 4. The third round (commit
 6a3fd73) shortens the hold cell on that input path. It also gives a hold
 cell to every tile input under 24 ps of hold on the views that has at least
-40 ps of setup, since flat timing reads those inputs up to 14 ps worse.
+40 ps of setup, because flat timing reads those inputs up to 14 ps worse.
 Every round routes every net again. The causes and the runs are in
 `runs/navan_hash_route.rst`.
 
@@ -68,23 +76,23 @@ Figures below come from the release run (`runs/release.rst`) unless the
 table names another run. The top's hold comes from the repeat on the tile's
 derated views, and the top's setup at its worst flop from the final report
 of the stage-by-stage top (`runs/navan_hash_route.rst`, sections Third
-round and Final report one corner a session).
+round and Final report one corner per session).
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
 | 1.20 GHz (833 ps) at SS, 5% OCV, 25 ps uncertainty | tile +1.1 ps, top +10.2 ps at its worst flop. `signoff` passes setup in every mode and corner at both levels | signoff runs, top's final report |
 | Hold at FF, 8 ps uncertainty | tile +9.8 ps, top +4.4 ps at a tile's scan input (+8.1 ps on the tile's first views). `signoff` passes hold in every mode at both levels | signoff runs, top's repeat on the derated views |
-| Setup and hold clean in func, shift and capture | yes at both levels, 45 of 45 items of `signoff`'s slack check at each. Flat timing has no failing endpoint in any mode and corner, worst hold +6 ps in func at FF | signoff runs, own check flat_timing |
+| Setup and hold clean in func, shift and capture | yes at both levels, 45 of 45 items of `signoff`'s slack check at each. Flat timing has no failing endpoint in any mode and corner, worst hold +6 ps in func at FF | signoff runs, project check `flat_timing` |
 | Latency at most 8 cycles, PHV aligned with results | 6 cycles | bench workload run |
 | Eight lookups a cycle | 8.000 | bench workload run |
-| Tile starting utilization 54% | 54.0% (core 109.566 x 55.080 um, outline 111.726 x 57.240 um), 58.2% final | tile floorplan (`doc/plan.rst`), own check utilization |
-| SLVT at most 25% of cells per level | 0% at both levels (no SLVT in the Vt list) | own check slvt_share |
-| Hold buffers under 8% of cell area per level | tile 1.74%, top 6.21% | own check hold_buffers |
-| Adjacent shift phases at least 2.0 ns apart at the flops | 2.049 ns, phases 1 to 2 at SS, timed flat | own check phase_separation |
-| At most 48 chains, balanced within 10% | 48 chains of 779 to 784 flops (0.6%), 48 lockup latches, 9 flops outside the chains | own check chains |
-| Shift simulation through every chain on every phase | 48 chains of 784 bits on the four phases, 37,632 bits checked | own check scan_shift_sim |
-| Static IR drop at most 3% per rail at 1.25x peak power | tile 0.204% VDD and 0.222% VSS against its 0.4% share, top 1.79% VDD and 1.65% VSS against its 2.0% share. The shift workload gives 0.50% VDD and 0.44% VSS at 1.25 times its 22.3 mW, both levels together | signoff ir, own check shift_ir (`runs/release.rst`, section Drop and cell counts) |
-| No control output unknown after reset (four-state) | pass | own check four_state |
+| Tile starting utilization 54% | 54.0% (core 109.566 x 55.080 um, outline 111.726 x 57.240 um), 58.2% final | tile floorplan (*navan-hash plan*, section Tile), project check `utilization` |
+| SLVT at most 25% of cells per level | 0% at both levels (no SLVT in the Vt list) | project check `slvt_share` |
+| Hold buffers under 8% of cell area per level | tile 1.74%, top 6.21% | project check `hold_buffers` |
+| Adjacent shift phases at least 2.0 ns apart at the flops | 2.049 ns, phases 1 to 2 at SS, timed flat | project check `phase_separation` |
+| At most 48 chains, balanced within 10% | 48 chains of 779 to 784 flops (0.6%), 48 lockup latches, 9 flops outside the chains | project check `chains` |
+| Shift simulation through every chain on every phase | 48 chains of 784 bits on the four phases, 37,632 bits checked | project check `scan_shift_sim` |
+| Static IR drop at most 3% per rail at 1.25x peak power | tile 0.204% VDD and 0.222% VSS against its 0.4% share, top 1.79% VDD and 1.65% VSS against its 2.0% share. The shift workload gives 0.50% VDD and 0.44% VSS at 1.25 times its 22.3 mW, both levels together | signoff ir, project check `shift_ir` (`runs/release.rst`, section Drop and cell counts) |
+| No control output unknown after reset (four-state) | pass | project check `four_state` |
 | About 207,000 placed cells | 207,811 with taps, 188,256 in the eight tiles (8 x 23,532) and 19,555 at the top (16,850 and 2,705 taps) | signoff placed cells and the final layouts' taps (`runs/release.rst`, section Drop and cell counts) |
 
 ## Open items
@@ -127,35 +135,37 @@ the flow and of the records, none of which fails a check.
   reports of both levels time each corner alone, the top's on the tile
   views that sign-off reads, and they agree with sign-off
   (`runs/hash_tile_route.rst`, and `runs/navan_hash_route.rst`, section
-  Final report one corner a session).
+  Final report one corner per session).
 - One of the tile's 30 mutants (the reset of the tile's read strobe in S2)
   is caught only by the tile's own testbench. CI runs that bench too and
   catches 30 of 30 at each level. A release counts only the top's
-  testbench, where the tile's figure is 29 of 30 (96.7% against the bar of
-  85%). The top cannot reach this mutant, because it resets the tile's
+  testbench, where the tile's figure is 29 of 30 (96.7% against the limit
+  of 85%). The top cannot reach this mutant, because it resets the tile's
   read strobe together with the tile (`runs/verification.rst`).
 
 ## Using the repository
 
 Tools: the `signoff` command installed on the machine, which is the
-project's sign-off (only SIGNOFF PASS is signed off), OpenROAD and OpenSTA, Yosys with
-`read_slang`, OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform,
-Verilator 5, Icarus Verilog, KLayout and Python 3.11.
+project's sign-off, and only its SIGNOFF PASS counts as signed off. The
+flow needs OpenROAD and OpenSTA, Yosys with `read_slang`,
+OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Verilator 5,
+Icarus Verilog, KLayout and Python 3.11.
 
 | Command | What it does |
 |---|---|
 | `make ci` | The test command (run by `.ci/run`), about 8 minutes: `signoff run` lock, design, bench, coverage and mutants at both levels, side by side with the tile flow from a clean build through placement, then `signoff run --early` on the placed tile and on the top's netlist, and the floorplan and scan check with its failing case |
 | `make` | Both levels from RTL to GDS and the hand-off views of both, tile first |
-| `make signoff` | Everything `make` builds, `signoff run --release` on both levels, and the project's own checks (`SIGNOFF_RELEASE=` drops the flag for a working run) |
-| `make test-own-checks` | Each own check on its bad input in tests/cases, which must fail |
+| `make signoff` | Everything `make` builds, `signoff run --release` on both levels, and the project's checks (`SIGNOFF_RELEASE=` drops the flag for a working run) |
+| `make test-own-checks` | Each project check on its bad input in tests/cases, which must fail |
 | `make hash_tile-place`, `make navan_hash-place` | One level through placement |
 | `make hash_tile-views`, `make navan_hash-views` | A level's hand-off views (doc/integration.rst) |
 | `scripts/four_state.sh` | Four-state reset simulation in Icarus |
 
 `build/` holds every result. Each stage is redone when the content of its
 inputs changes, so a fresh checkout rebuilds only what changed. Both levels
-run on eight threads. The tile's flow takes about 2 hours 10 minutes from a
-clean build, 77 minutes of it in detailed routing and 43 in the ECO's route.
-The top's takes about 5 hours 30 minutes on the tile's views: 9 minutes to
-global route, 67 in detailed routing and 60 to 75 in the route of each of
-the three ECO rounds.
+run on eight threads. In the stage-by-stage builds, the tile's flow took
+about 2 hours 10 minutes from a clean build, 77 minutes of it in detailed
+routing and 43 in the ECO's route (`runs/hash_tile_route.rst`, section
+Finer M5 grid). The top's took about 5 hours 30 minutes on the tile's views,
+with 9 minutes to global route, 67 in detailed routing and 60 to 75 in the
+route of each of the three ECO rounds (`runs/navan_hash_route.rst`).

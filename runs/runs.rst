@@ -8,7 +8,8 @@ tile's views. WNS and TNS are setup at SS in func, and hold is the worst
 hold slack at FF, all in ps. From the third round on, WNS is the worst flop
 endpoint, since scan lockup latches that borrow time read exactly zero.
 Placed runs use estimated parasitics and ideal clocks. A dash marks a
-figure that the run did not reach or does not give.
+figure that the run did not reach or does not give, and in the commit
+column a trial whose change was not committed.
 
 The pictures in this folder are written by the flow. ``make`` copies each
 level's placement picture (``flow/common/placement_image.py``, with the
@@ -33,7 +34,7 @@ hash_tile    124d4d1  ECO, final      +0.6    0       +9.2   \-       0     3,51
 hash_tile    cd80c61  global route    +5.8    0       +4.6   0        \-    3,511 um2    hash_tile_route.rst
 hash_tile    cd80c61  detailed route  -1.7    -2      +5.5   \-       0     3,511 um2    hash_tile_route.rst
 hash_tile    cd80c61  ECO, final      -1.9    -2      +9.8   \-       0     3,514 um2    hash_tile_route.rst
-navan_hash   29d2b3d  global route    -116.2  -17,543 -2.8   record \-    2,530 um2    navan_hash_route.rst
+navan_hash   29d2b3d  global route    -116.2  -17,543 -2.8   yes      \-    2,530 um2    navan_hash_route.rst
 navan_hash   29d2b3d  ECO, final      -77.3   -1,199  -39.6  \-       0     2,552 um2    navan_hash_route.rst
 navan_hash   3d78ead  clock tree      0.0     0       +5.0   \-       \-    2,620 um2    navan_hash_route.rst
 navan_hash   3d78ead  global route    0.0     0       +5.5   0        \-    2,648 um2    navan_hash_route.rst
@@ -69,4 +70,7 @@ navan_hash   90d7304  sign-off        +10.2   0       +4.4   \-       0     2,60
 navan_hash   b66b4db  sign-off        +10.2   0       +4.4   \-       0     2,604 um2    release.rst, measured output arcs
 hash_tile    cd4facb  final report    +1.1    0       +9.8   \-       0     3,514 um2    hash_tile_route.rst, one corner per session
 navan_hash   630ffdb  final report    +10.2   0       +4.4   \-       0     2,604 um2    navan_hash_route.rst, one corner per session
+navan_hash   \-       global route    -27.7   -78     +5.6   0        \-    2,498 um2    navan_hash_route.rst, trial on the sign-off views
+navan_hash   \-       detailed route  -39.6   -896    -23.1  \-       0     2,498 um2    navan_hash_route.rst, trial on the sign-off views
+navan_hash   \-       ECO, final      -3.3    -3      +6.8   \-       0     2,583 um2    navan_hash_route.rst, trial on the sign-off views
 ============ ======== =============== ======= ======= ====== ======== ===== ============ ===========================

@@ -123,9 +123,13 @@ the flow and of the records, none of which fails a check.
   to 14 ps worse, which the third ECO round covered with a 24 ps margin.
   The top's sign-off and its own views read the tile's derated and early
   views instead (`runs/handoff_views.rst`, section Tile views), on which
-  hold at the worst tile inputs reads within 2 ps of flat timing. A change
-  to the views that the flow reads rebuilds the top from synthesis, so the
-  flow keeps the first ones until the top is built again.
+  hold at the worst tile inputs reads within 2 ps of flat timing. A trial
+  build of the top with every stage on the derated and early views ended
+  3.3 ps short of setup at SS on one input path into S1, behind hold cells
+  that the ECO's hold repair put at the port (`runs/navan_hash_route.rst`,
+  section Trial on the sign-off views). Its hold at FF reads +6.8 ps. The
+  flow keeps the first views until the ECO's hold placement is changed and
+  the top is built again.
 - The flow's stage reports at both levels time the slow and fast corners
   in one session, since the same sessions repair timing. The port budgets
   there count from the register nearest the mean clock arrival at both

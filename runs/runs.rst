@@ -73,4 +73,5 @@ navan_hash   630ffdb  final report    +10.2   0       +4.4   \-       0     2,60
 navan_hash   \-       global route    -27.7   -78     +5.6   0        \-    2,498 um2    navan_hash_route.rst, trial on the sign-off views
 navan_hash   \-       detailed route  -39.6   -896    -23.1  \-       0     2,498 um2    navan_hash_route.rst, trial on the sign-off views
 navan_hash   \-       ECO, final      -3.3    -3      +6.8   \-       0     2,583 um2    navan_hash_route.rst, trial on the sign-off views
+navan_hash   \-       ECO, final      +9.5    0       +8.1   \-       0     2,582 um2    navan_hash_route.rst, trial, third round repeated
 ============ ======== =============== ======= ======= ====== ======== ===== ============ ===========================

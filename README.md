@@ -127,9 +127,11 @@ the flow and of the records, none of which fails a check.
   build of the top with every stage on the derated and early views ended
   3.3 ps short of setup at SS on one input path into S1, behind hold cells
   that the ECO's hold repair put at the port (`runs/navan_hash_route.rst`,
-  section Trial on the sign-off views). Its hold at FF reads +6.8 ps. The
-  flow keeps the first views until the ECO's hold placement is changed and
-  the top is built again.
+  section Trial on the sign-off views). With the third ECO round's search
+  for late input paths repeated until no hold cell is left to shorten, the
+  trial's final report reads setup +9.5 ps at its worst flop and hold +8.1
+  ps at FF. Its sign-off run had not finished at this commit, so the flow
+  keeps the first views and the committed top stays the signed-off one.
 - The flow's stage reports at both levels time the slow and fast corners
   in one session, since the same sessions repair timing. The port budgets
   there count from the register nearest the mean clock arrival at both

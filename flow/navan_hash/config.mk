@@ -22,7 +22,7 @@ export ASAP7_USE_VT = LVT RVT
 # Tile abstract and slow-corner timing view
 HASH_TILE_VIEWS ?= $(NAVAN_ROOT)/build/hash_tile/views
 export ADDITIONAL_LEFS = $(HASH_TILE_VIEWS)/hash_tile.lef
-export ADDITIONAL_LIBS = $(HASH_TILE_VIEWS)/hash_tile_SS.lib
+export ADDITIONAL_LIBS = $(HASH_TILE_VIEWS)/hash_tile_SS_derated.lib
 
 # Flat netlist. Registers keep their RTL names, which the scan swap, the
 # floorplan regions and the SDC rely on.

@@ -19,9 +19,7 @@ if {![info exists eco_input]} {
 
 read_db $build/$eco_input.odb
 read_asap7_corners
-foreach {corner process} {slow SS fast FF} {
-    read_liberty -corner $corner $::env(HASH_TILE_VIEWS)/hash_tile_$process.lib
-}
+read_tile_views
 source flow/navan_hash/wire_rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use

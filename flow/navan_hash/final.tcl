@@ -32,9 +32,7 @@ write_verilog -remove_cells $physical $build/6_final.v
 
 # Timing on extracted parasitics
 read_asap7_corners
-foreach {corner process} {slow SS fast FF} {
-    read_liberty -corner $corner $::env(HASH_TILE_VIEWS)/hash_tile_$process.lib
-}
+read_tile_views
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3

@@ -25,7 +25,7 @@ foreach lib [[ord::get_db] getLibs] {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
 }
-set tile_view [dict get {slow SS_derated fast FF_early} $corner]
+set tile_view [dict get $tile_views $corner]
 read_liberty -corner $corner $::env(HASH_TILE_VIEWS)/hash_tile_$tile_view.lib
 read_spef -corner $corner $build/6_final.spef
 set ::clock_tree_built 1

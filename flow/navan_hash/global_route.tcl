@@ -10,9 +10,7 @@ set reports $build/reports
 
 read_db $build/5_2_test_hold.odb
 read_asap7_corners
-foreach {corner process} {slow SS fast FF} {
-    read_liberty -corner $corner $::env(HASH_TILE_VIEWS)/hash_tile_$process.lib
-}
+read_tile_views
 source flow/navan_hash/wire_rc.tcl
 set ::clock_tree_built 1
 read_sdc constraints/navan_hash_func.sdc

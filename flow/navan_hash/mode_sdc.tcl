@@ -8,9 +8,7 @@ set build $::env(LEVEL_BUILD)
 set mode $::env(VIEW_MODE)
 read_db $build/6_final.odb
 read_asap7_corners
-foreach {corner process} {slow SS fast FF} {
-    read_liberty -corner $corner $::env(HASH_TILE_VIEWS)/hash_tile_$process.lib
-}
+read_tile_views
 foreach corner {slow fast} {
     read_spef -corner $corner $build/6_final.spef
 }

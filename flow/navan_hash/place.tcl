@@ -9,9 +9,7 @@ set reports $build/reports
 
 read_db $build/4_2_scan_chains.odb
 read_asap7_corners
-foreach {corner process} {slow SS fast FF} {
-    read_liberty -corner $corner $::env(HASH_TILE_VIEWS)/hash_tile_$process.lib
-}
+read_tile_views
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
 # The platform gives M8 and M9 no resistance, which stops the power grid

@@ -50,19 +50,19 @@ proc clock_figures {clock file} {
 }
 
 # The tile's own insertion delay at each corner from its Liberty views, as
-# its shortest and longest clock tree paths and their middle, 0 where the
-# view gives none
+# its shortest and longest clock tree paths at a sharp clock edge and their
+# middle, 0 where the view gives none
 proc read_tile_insertion {} {
-    global tile_insertion tile_tree
+    global tile_insertion tile_tree tile_views
     set tile_insertion {}
     set tile_tree {}
-    foreach {corner process} {slow SS fast FF} {
-        set file [open $::env(HASH_TILE_VIEWS)/hash_tile_$process.lib]
+    foreach {corner view} $tile_views {
+        set file [open $::env(HASH_TILE_VIEWS)/hash_tile_$view.lib]
         set text [read $file]
         close $file
         foreach kind {min max} {
             set value 0.0
-            set pattern [format {timing_type\s*:\s*%s_clock_tree_path\s*;\s*cell_rise\s*\([^)]*\)\s*\{\s*values\s*\(\s*"([-0-9.eE]+)"} $kind]
+            set pattern [format {timing_type\s*:\s*%s_clock_tree_path\s*;\s*cell_rise\s*\([^)]*\)\s*\{\s*values\s*\(\s*"([-0-9.eE]+)[",]} $kind]
             regexp $pattern $text -> value
             dict set tile_tree $corner $kind $value
         }

@@ -12,17 +12,18 @@ TOP_TIMING_VIEWS := $(foreach corner,SS TT FF,$(TOP_VIEWS)/navan_hash_$(corner).
 TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/,navan_hash.lef navan_hash.v navan_hash.gds navan_hash.spef \
 	navan_hash_func.sdc navan_hash_shift.sdc navan_hash_capture.sdc) $(TOP_TIMING_VIEWS)
 
-# Eight threads at this level
-TOP_THREADS := 8
+# Twelve threads at this level
+TOP_THREADS := 12
 TOP_OPENROAD := openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
 # Tile views, as the tile's own rules write them, so that a clean build
 # runs the tile first. HASH_TILE_VIEWS=$(TOP)/provisional gives views of
 # the planned tile instead, for work on the top ahead of the tile.
 HASH_TILE_VIEWS ?= $(TILE_VIEWS)
-TOP_TILE := $(addprefix $(HASH_TILE_VIEWS)/,hash_tile.lef hash_tile_SS.lib hash_tile_TT.lib hash_tile_FF.lib)
-# Sign-off and the top's own views read the tile's derated and early views
+# The flow, sign-off and the top's own views read the tile's derated and
+# early views.
 TOP_TILE_TIMING := $(foreach corner,SS TT FF,$(addprefix $(HASH_TILE_VIEWS)/hash_tile_$(corner),_derated.lib _early.lib))
+TOP_TILE := $(HASH_TILE_VIEWS)/hash_tile.lef $(TOP_TILE_TIMING)
 
 # The tile's chains, as its scan stage stitched them
 HASH_TILE_CHAINS ?= $(TILE)/reports/chains.tsv
@@ -168,7 +169,7 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP)/6_final.def $(HASH_TILE_GDS)
 
 $(TOP_TIMING_VIEWS) &: $(TOP)/6_final.odb flow/navan_hash/views.tcl flow/common/merge_views.py \
 		flow/common/output_arcs.py flow/common/clock_slew_view.py $(TOP_SETTINGS) $(TOP_SDC) \
-		$(TOP_TILE) $(TOP_TILE_TIMING)
+		$(TOP_TILE)
 	@mkdir -p $(TOP_VIEWS)
 	for corner in SS TT FF; do \
 		for arcs in 0 1; do \

@@ -107,3 +107,14 @@ set eco_setup_room 40
 
 # Both flavours, since the filler beside a cell must share its implant
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# Tile timing views
+# Every stage reads the views that sign-off reads. The derated view at the
+# slow corner carries the tile's own derate in its input checks, and the
+# early view at the fast corner gives the earliest arrival at each output.
+set tile_views {slow SS_derated fast FF_early}
+proc read_tile_views {} {
+    foreach {corner view} $::tile_views {
+        read_liberty -corner $corner $::env(HASH_TILE_VIEWS)/hash_tile_$view.lib
+    }
+}

@@ -64,48 +64,66 @@ global_route -start_incremental
 set input_setup_margin 10
 set input_hold_margin 16
 set fast_delay_ratio 0.6
-set late_paths {}
-foreach path_end [find_timing_paths -from [get_ports phv_in_*] -path_delay max -slack_max $input_setup_margin \
-                      -group_path_count 1000 -endpoint_path_count 1] {
-    set points {}
-    foreach point [get_property $path_end points] {
-        lappend points [get_full_name [get_property $point pin]] [get_property $point arrival]
-    }
-    lappend late_paths $points
-}
 set shortened {}
-foreach points $late_paths {
-    set best {}
-    set best_delay 0
-    foreach {name arrival} $points {
-        set pin [get_pins -quiet $name]
-        if {$pin eq ""} continue
-        if {[get_property $pin direction] eq "input"} {
-            set input_arrival $arrival
-            continue
+set late_count 0
+
+# A flop can also be late on a second path with hold cells of its own,
+# which shows only once the first is shortened, so the search runs again
+# until no late path has a cell left to shorten. The round's own route
+# moved one such path from over +4.6 ps to -3.3 ps, so paths under 20 ps
+# count as late here.
+set late_input_margin 20
+for {set pass 1} {$pass <= 4} {incr pass} {
+    set late_paths {}
+    foreach path_end [find_timing_paths -from [get_ports phv_in_*] -path_delay max -slack_max $late_input_margin \
+                          -group_path_count 1000 -endpoint_path_count 4] {
+        set points {}
+        foreach point [get_property $path_end points] {
+            lappend points [get_full_name [get_property $point pin]] [get_property $point arrival]
         }
-        set cell [get_cells -of_objects $pin]
-        if {![regexp {^HB[234]xp67_} [get_property $cell ref_name]] || [get_full_name $cell] in $shortened} continue
-        set delay [expr {$arrival - $input_arrival}]
-        if {[get_property $pin slack_min] - $fast_delay_ratio * $delay / 2 < $input_hold_margin} continue
-        if {$delay > $best_delay} {
-            set best [get_full_name $cell]
-            set best_delay $delay
+        lappend late_paths $points
+    }
+    if {$pass == 1} {
+        set late_count [llength $late_paths]
+    }
+    set found {}
+    foreach points $late_paths {
+        set best {}
+        set best_delay 0
+        foreach {name arrival} $points {
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} continue
+            if {[get_property $pin direction] eq "input"} {
+                set input_arrival $arrival
+                continue
+            }
+            set cell [get_cells -of_objects $pin]
+            if {![regexp {^HB[234]xp67_} [get_property $cell ref_name]]} continue
+            if {[get_full_name $cell] in $shortened || [get_full_name $cell] in $found} continue
+            set delay [expr {$arrival - $input_arrival}]
+            if {[get_property $pin slack_min] - $fast_delay_ratio * $delay / 2 < $input_hold_margin} continue
+            if {$delay > $best_delay} {
+                set best [get_full_name $cell]
+                set best_delay $delay
+            }
+        }
+        if {$best ne ""} {
+            utl::info FLW 111 [format "%s shortened, %.1f ps at SS" $best $best_delay]
+            lappend found $best
         }
     }
-    if {$best ne ""} {
-        utl::info FLW 111 [format "%s shortened, %.1f ps at SS" $best $best_delay]
-        lappend shortened $best
+    if {![llength $found]} break
+
+    # The earlier rounds saved the input port nets' cells as dont_touch
+    foreach name $found {
+        set inst [$block findInst $name]
+        $inst setDoNotTouch 0
+        regsub {^HB[234]xp67_} [[$inst getMaster] getName] HB1xp67_ short
+        replace_cell $name $short
     }
+    lappend shortened {*}$found
 }
-# The earlier rounds saved the input port nets' cells as dont_touch
-foreach name $shortened {
-    set inst [$block findInst $name]
-    $inst setDoNotTouch 0
-    regsub {^HB[234]xp67_} [[$inst getMaster] getName] HB1xp67_ short
-    replace_cell $name $short
-}
-utl::info FLW 112 "[llength $shortened] hold cells shortened on [llength $late_paths] late input paths"
+utl::info FLW 112 "[llength $shortened] hold cells shortened on $late_count late input paths"
 
 # Input port nets stay as they are
 foreach bterm [$block getBTerms] {

@@ -82,9 +82,10 @@ clock tree starts at that pin. ``hash_tile_SS_derated.lib`` holds the
 tile's derate in its input checks and its late output arcs, and
 ``hash_tile_SS_early.lib`` its early output arcs. The top's sign-off and
 the top's models read these two, and hold at the tile inputs reads within
-2 ps of flat timing on them. ``hash_tile_SS.lib``, with a sharp clock edge
-and the model writer's arcs, is the view that the top's flow was built on
-and still reads, because a change to it rebuilds the top.
+2 ps of flat timing on them, and since commit 28b68e4 every stage of the
+top's flow reads them too. ``hash_tile_SS.lib``, with a sharp clock edge
+and the model writer's arcs, is the plain model, which the earlier top was
+built on.
 
 The SDCs are the project's mode constraints as the final layout resolves them.
 Port delays count from a named reference register at the mean clock arrival

@@ -176,7 +176,9 @@ from synthesis, and added two views beside it:
 ``signoff/navan_hash.toml`` now gives sign-off the derated views at SS and
 TT and the early view at FF, and the top's ``views.tcl`` reads the derated
 view for its models and the early view for its early arrivals. The top's
-flow still reads the first views.
+flow still read the first views then. Since commit 28b68e4 it reads the
+derated and early views in every stage (*navan_hash clock tree, routing
+and ECO*, section Flow on the sign-off views).
 
 The tiles' pins of the final top (flow of commit 6a3fd73) were timed in
 OpenSTA with the extraction of sign-off's release run and the func SDC, on
@@ -283,6 +285,6 @@ Load         Setup before     Hold before      Setup now        Hold now
 
 The figures are at SS, and FF agrees within 0.1 ps. The top's nets on tile
 outputs are at most 12.8 fF (median 1.4 fF) in sign-off's SS extraction.
-The tile's first views, which the top's flow reads, came out byte for byte
-the same. The top's views were then written again on the tile's new views, and
+The tile's first views, which the top's flow then read, came out byte for
+byte the same. The top's views were then written again on the tile's new views, and
 the comparison at SS at 0, 5 and 20 fF gave the same figures as above.

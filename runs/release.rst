@@ -233,3 +233,63 @@ under 0.1 ps:
 Power moved by under 0.01 uW. The working run with ``--record`` was repeated too.
 The project's own checks read netlists and parasitics, not the tile's
 Liberty, and were not run again.
+
+
+Top on the sign-off views
+-------------------------
+
+Since commit 28b68e4 every stage of the top's flow reads the tile's derated
+and early views (*navan_hash clock tree, routing and ECO*, section Flow on
+the sign-off views). The tile's flow did not change, so its build folder
+from the release run above was kept, and the stamps of its stages found
+every input the same. The top was built by ``make navan_hash-final`` and
+``make navan_hash-views`` from an empty folder in a checkout of the flow,
+on twelve threads. Its first two ECO rounds ran with the flow of commit
+4ca2899 and the third round and final stage with that of commit 28b68e4,
+which changed only the third round's script. The steps of the
+``signoff`` target were then run as separate commands from a clone, as
+before. The tile's ``--release`` run gives the same figures as above. The
+top's run went after a working run with ``--record``, which wrote its new
+figures into ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   signoff run signoff/hash_tile.toml --release -j 3 --out build/signoff/hash_tile
+   SIGNOFF PASS hash_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+   signoff run signoff/navan_hash.toml --release -j 12 --out build/signoff/navan_hash
+   PASS  slack        45 of 45 items passed, 246 s
+   PASS  ir           2 of 2 items passed, 384 s
+   PASS  mutants      2 of 2 items passed, 615 s
+   PASS  drc          3 of 3 items passed, 906 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... cell_area_um2=2582.4 wire_length_um=5.1662e+05 power_mw=124.83 period_ns=0.833 setup_slack_ns=0 hold_slack_ns=0.002168 ...
+   SIGNOFF PASS navan_hash: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+   ir    drop/VDD 1.7961 % (at most 2), 12.6 mV at u_tile_5 (180.279, 29.343)
+   ir    drop/VSS 1.6446 % (at most 2), 11.5 mV at u_tile_7 (420.039, 29.727)
+   slack hold/capture/FF  0.002168 ns, u_scan_enable.per_phase[1].enable$_DFF_P_/QN to u_read_return.column[1].rdata_column[18]$_DFF_P_/SE
+   slack hold/func/FF     0.008108 ns, u_delay_line.quarter[2].phv_d3[64]$_DFF_P_/QN to u_delay_line.quarter[2].phv_d3[63]$_DFF_P_/SI
+
+The project's checks ran on the output folders of the tile's run and of the
+top's working run, which judged the same layout, netlists and parasitics,
+with three threads:
+
+.. code-block:: text
+
+   UTILIZATION PASS: hash_tile 54.00% to 58.23%, navan_hash 66.99% to 68.44% (hash_tile starts at 54% +- 0.5 by target)
+   SLVT_SHARE PASS: hash_tile 0.0%, navan_hash 0.0% SLVT (at most 25%)
+   HOLD_BUFFERS PASS: hash_tile 1.74%, navan_hash 6.64% of cell area in hold buffers (instances named hold<N>, eco_hold_<N> and eco_third_hold_<N>), under 8% by target
+   PHASE_SEPARATION PASS: closest phases 1 to 2 at slow, 2.005 ns apart (at least 2.0 ns)
+   CHAINS PASS: 48 chains of 779 to 784 flops (0.6% apart), 48 lockup latches, 9 flops outside the chains, crossings none
+   FLAT_TIMING PASS: 3 modes at slow and fast, worst hold 0.002 ns (capture fast), worst setup 0.000 ns (func slow)
+   SCAN_SHIFT_SIM PASS: 48 chains, 784 bits each, 37632 bits checked
+   SHIFT_IR PASS: VDD 0.50%, VSS 0.44% at 1.25 times the shift power, at most 3.0% per rail
+   FOUR-STATE PASS
+
+The shift power at TT is 22.4 mW in all (top 2.99 mW, tiles 2.41 to 2.46
+mW). The top holds 16,822 cells and 2,705 taps, so the block has 207,783
+placed cells with taps. The phases now lie 2.005 ns apart at their closest,
+against 2.049 ns on the earlier top, so the margin there is thin. The
+chain map, the IR maps and the layout pictures in the repository come from
+this top.

@@ -15,8 +15,8 @@ The pictures in this folder are written by the flow. ``make`` copies each
 level's placement picture (``flow/common/placement_image.py``, with the
 worst setup path in red) and draws the routed layout from the final GDS
 (``flow/hash_tile/layout_image.py`` and ``flow/navan_hash/layout_image.py``).
-The committed ones come from the tile of commit cd80c61 and the top of
-commit 6a3fd73, the builds that the release run repeated. The main figures
+The committed ones come from the tile of commit cd80c61, which the release
+run repeated, and from the top of commit 28b68e4. The main figures
 in ``runs/signoff.csv`` are written by ``signoff run --record``, and the
 ``record`` check compares each run with them.
 
@@ -70,8 +70,9 @@ navan_hash   90d7304  sign-off        +10.2   0       +4.4   \-       0     2,60
 navan_hash   b66b4db  sign-off        +10.2   0       +4.4   \-       0     2,604 um2    release.rst, measured output arcs
 hash_tile    cd4facb  final report    +1.1    0       +9.8   \-       0     3,514 um2    hash_tile_route.rst, one corner per session
 navan_hash   630ffdb  final report    +10.2   0       +4.4   \-       0     2,604 um2    navan_hash_route.rst, one corner per session
-navan_hash   \-       global route    -27.7   -78     +5.6   0        \-    2,498 um2    navan_hash_route.rst, trial on the sign-off views
-navan_hash   \-       detailed route  -39.6   -896    -23.1  \-       0     2,498 um2    navan_hash_route.rst, trial on the sign-off views
-navan_hash   \-       ECO, final      -3.3    -3      +6.8   \-       0     2,583 um2    navan_hash_route.rst, trial on the sign-off views
-navan_hash   \-       ECO, final      +9.5    0       +8.1   \-       0     2,582 um2    navan_hash_route.rst, trial, third round repeated
+navan_hash   4ca2899  global route    -27.7   -78     +5.6   0        \-    2,498 um2    navan_hash_route.rst, sign-off views
+navan_hash   4ca2899  detailed route  -39.6   -896    -23.1  \-       0     2,498 um2    navan_hash_route.rst, sign-off views
+navan_hash   4ca2899  ECO, final      -3.3    -3      +6.8   \-       0     2,583 um2    navan_hash_route.rst, sign-off views
+navan_hash   28b68e4  ECO, final      +9.5    0       +8.1   \-       0     2,582 um2    navan_hash_route.rst, sign-off views, third round repeated
+navan_hash   28b68e4  sign-off        +9.5    0       +2.2   \-       0     2,582 um2    release.rst, top on the sign-off views
 ============ ======== =============== ======= ======= ====== ======== ===== ============ ===========================

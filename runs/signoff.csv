@@ -19,16 +19,16 @@ navan_hash,bench_latency_cycles,6
 navan_hash,bench_lookups_per_cycle,8
 navan_hash,bench_workload_end_ns,5180
 navan_hash,bench_workload_start_ns,1843
-navan_hash,cell_area_um2,2604.38
+navan_hash,cell_area_um2,2582.35
 navan_hash,core_area_um2,78527.2
 navan_hash,die_area_um2,79625.5
 navan_hash,excepted_endpoints,12
 navan_hash,exceptions,13
-navan_hash,hold_slack_ns,0.004369
+navan_hash,hold_slack_ns,0.002168
 navan_hash,max_delays_ns,3.333
 navan_hash,period_ns,0.833
-navan_hash,power_mw,123.621
+navan_hash,power_mw,124.831
 navan_hash,setup_slack_ns,0
 navan_hash,synth_cells,7143
 navan_hash,timed_endpoints,39364
-navan_hash,wire_length_um,505860
+navan_hash,wire_length_um,516617

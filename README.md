@@ -34,66 +34,62 @@ levels, and the project's checks pass on that pair (`runs/release.rst`).
 The RTL is frozen at commit 788a95c and has not changed since commit
 46d2de7. Later changes to it go through the ECO flow.
 
+Since commit 28b68e4 every stage of the top's flow reads the tile's derated
+view at SS and early view at FF, as sign-off does, and the top was built
+again on them. The tile is that of the release run, whose flow has not
+changed since. The new top passes its `--release` run, and the project's
+checks pass on it and the tile (`runs/release.rst`, section Top on the
+sign-off views). Its figures below replace those of the earlier top.
+
 | Run | Commit |
 |---|---|
 | Release run started | 603a78f |
 | Release run continued, after changes to documents and the top's timing views only | be01e32 |
 | Release run's last steps, run as separate commands on the same stages | a5126d8 |
 | Both `--release` runs repeated after a faster testbench compile (commit 9f68bda), with the same figures | 1aa4415 |
-| Top's sign-off repeated on the tile's derated views | 063c9b7 |
+| Earlier top's sign-off repeated on the tile's derated views | 063c9b7 |
 | The same, with the views tabled by clock slew | 90d7304 |
 | The same, with output arcs measured at each load | b66b4db |
-| Top's final report, one corner per session | 630ffdb |
+| Earlier top's final report, one corner per session | 630ffdb |
+| Top built again with every stage on the sign-off views (first two ECO rounds) | 4ca2899 |
+| Third ECO round and final stage of that top, its `--release` run, the tile's `--release` run and the project's checks | 28b68e4 |
 
 Every stage of the release run gave the same output as the stage-by-stage
 build that passed sign-off first, which is the tile of commit cd80c61 and
 the top built by the flow of commit 6a3fd73. The top's databases match byte
 for byte. The tile's match as DEF, its SPEF and GDS files differ only in
-their dates, and its synthesized netlist only in its source paths.
+their dates, and its synthesized netlist only in its source paths. The top
+of commit 28b68e4 was built by `make` from an empty folder on that tile.
 
-The top's sign-off reads the tile's derated and early timing views, whose
-output arcs come from the tile's layout at each load on the port
-(`runs/handoff_views.rst`). On these views the top's `--release` run
-passes, and its worst hold at FF is +4.4 ps instead of +8.1 ps
-(`runs/release.rst`, sections Top sign-off on the tile's derated views and
-Top sign-off on the tile's measured output arcs). No layout changed.
+The flow's third ECO round shortens hold cells on late input paths until
+none is left to shorten, which closed the last input path of the new top
+(`runs/navan_hash_route.rst`, section Flow on the sign-off views). The
+first two rounds keep the extraction and estimate only the nets they
+change, and they delay the clocks of late tiles and of late D2 flops,
+whose outputs have 400 ps to spare. Every round routes every net again.
 
-The stage-by-stage top was built from synthesis by the flow of commit
-1d85ca7, on the views of the tile of commit cd80c61, whose setup and hold at
-each input are tables of the slew at the pin. Its first ECO round was run
-by the flow of commit 60453bd and its second by that of commit 75378e0. Both
-keep the extraction and estimate only the nets they change, and they delay
-the clocks of tiles 3 and 7 and of late D2 flops, whose outputs have 400 ps
-to spare. They ended 8.4 ps short on one input path into S1, with flat
-timing 2.3 ps short of hold into tiles 0 and 4. The third round (commit
-6a3fd73) shortens the hold cell on that input path. It also gives a hold
-cell to every tile input under 24 ps of hold on the views that has at least
-40 ps of setup, because flat timing reads those inputs up to 14 ps worse.
-Every round routes every net again. The causes and the runs are in
-`runs/navan_hash_route.rst`.
-
-Figures below come from the release run (`runs/release.rst`) unless the
-table names another run. The top's hold comes from the repeat on the tile's
-derated views, and the top's setup at its worst flop from the final report
-of the stage-by-stage top (`runs/navan_hash_route.rst`, sections Third
-round and Final report one corner per session).
+Figures below come from the top's `--release` run on the sign-off views and
+the project's checks on it (`runs/release.rst`, section Top on the sign-off
+views), and from the tile's release run, unless the table names another
+run. The top's setup at its worst flop comes from its final report
+(`runs/navan_hash_route.rst`, section Flow on the sign-off views).
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| 1.20 GHz (833 ps) at SS, 5% OCV, 25 ps uncertainty | tile +1.1 ps, top +10.2 ps at its worst flop. `signoff` passes setup in every mode and corner at both levels | signoff runs, top's final report |
-| Hold at FF, 8 ps uncertainty | tile +9.8 ps, top +4.4 ps at a tile's scan input (+8.1 ps on the tile's first views). `signoff` passes hold in every mode at both levels | signoff runs, top's repeat on the derated views |
-| Setup and hold clean in func, shift and capture | yes at both levels, 45 of 45 items of `signoff`'s slack check at each. Flat timing has no failing endpoint in any mode and corner, worst hold +6 ps in func at FF | signoff runs, project check `flat_timing` |
+| 1.20 GHz (833 ps) at SS, 5% OCV, 25 ps uncertainty | tile +1.1 ps, top +9.5 ps at its worst flop. `signoff` passes setup in every mode and corner at both levels | signoff runs, top's final report |
+| Hold at FF, 8 ps uncertainty | tile +9.8 ps, top +2.2 ps in capture at a scan enable pin and +8.1 ps in func. `signoff` passes hold in every mode at both levels | signoff runs |
+| Setup and hold clean in func, shift and capture | yes at both levels, 45 of 45 items of `signoff`'s slack check at each. Flat timing has no failing endpoint in any mode and corner, worst hold +2 ps in capture at FF | signoff runs, project check `flat_timing` |
 | Latency at most 8 cycles, PHV aligned with results | 6 cycles | bench workload run |
 | Eight lookups a cycle | 8.000 | bench workload run |
 | Tile starting utilization 54% | 54.0% (core 109.566 x 55.080 um, outline 111.726 x 57.240 um), 58.2% final | tile floorplan (*navan-hash plan*, section Tile), project check `utilization` |
 | SLVT at most 25% of cells per level | 0% at both levels (no SLVT in the Vt list) | project check `slvt_share` |
-| Hold buffers under 8% of cell area per level | tile 1.74%, top 6.21% | project check `hold_buffers` |
-| Adjacent shift phases at least 2.0 ns apart at the flops | 2.049 ns, phases 1 to 2 at SS, timed flat | project check `phase_separation` |
+| Hold buffers under 8% of cell area per level | tile 1.74%, top 6.64% | project check `hold_buffers` |
+| Adjacent shift phases at least 2.0 ns apart at the flops | 2.005 ns, phases 1 to 2 at SS, timed flat | project check `phase_separation` |
 | At most 48 chains, balanced within 10% | 48 chains of 779 to 784 flops (0.6%), 48 lockup latches, 9 flops outside the chains | project check `chains` |
 | Shift simulation through every chain on every phase | 48 chains of 784 bits on the four phases, 37,632 bits checked | project check `scan_shift_sim` |
-| Static IR drop at most 3% per rail at 1.25x peak power | tile 0.204% VDD and 0.222% VSS against its 0.4% share, top 1.79% VDD and 1.65% VSS against its 2.0% share. The shift workload gives 0.50% VDD and 0.44% VSS at 1.25 times its 22.3 mW, both levels together | signoff ir, project check `shift_ir` (`runs/release.rst`, section Drop and cell counts) |
+| Static IR drop at most 3% per rail at 1.25x peak power | tile 0.204% VDD and 0.222% VSS against its 0.4% share, top 1.80% VDD and 1.64% VSS against its 2.0% share. The shift workload gives 0.50% VDD and 0.44% VSS at 1.25 times its 22.4 mW, both levels together | signoff ir, project check `shift_ir` (`runs/release.rst`, sections Drop and cell counts and Top on the sign-off views) |
 | No control output unknown after reset (four-state) | pass | project check `four_state` |
-| About 207,000 placed cells | 207,811 with taps, 188,256 in the eight tiles (8 x 23,532) and 19,555 at the top (16,850 and 2,705 taps) | signoff placed cells and the final layouts' taps (`runs/release.rst`, section Drop and cell counts) |
+| About 207,000 placed cells | 207,783 with taps, 188,256 in the eight tiles (8 x 23,532) and 19,527 at the top (16,822 and 2,705 taps) | signoff placed cells and the final layouts' taps (`runs/release.rst`, section Drop and cell counts) |
 
 ## Open items
 
@@ -103,41 +99,31 @@ the flow and of the records, none of which fails a check.
 - The ECO's incremental route of only the touched nets stops with
   DRT-0206 on input port nets that the round did not touch (three of them,
   1 pin not visited, in the second round of commit 60453bd). Every round
-  therefore routes every net again, which takes about 70 minutes a round.
+  therefore routes every net again, which takes about 54 minutes a round on
+  twelve threads.
   The cause in the router was not found. An incremental route of the final
   top with one internal net's wires removed ended clean, without DRT-0206,
   but it worked through the whole die twice and took 74 minutes on six
   threads, so an incremental round would save a quarter of the route at
   most.
-- The third ECO round's last `repair_design` stopped with RSZ-0074 on a net
-  that the round had not changed (its global route reached 1 of 2 pins), so
+- On the earlier top, the third ECO round's last `repair_design` stopped
+  with RSZ-0074 on a net that the round had not changed (its global route reached 1 of 2 pins), so
   that round only counts slew and load violations (none) and leaves them to
   sign-off. Called before the round's edits, `repair_design` passes, and
   the net's pins and guides stay as they were, so an edit elsewhere leaves
   its incremental global route incomplete. The cause in the tool was not
   found.
-- The top's flow was built on, and still reads, the tile's first timing
-  views. Their input checks leave out the 5% derate of the tile's own paths
-  (`write_timing_model` ignores derates), and their outputs have only their
-  late arrival. On those views flat timing reads hold at the tile inputs up
-  to 14 ps worse, which the third ECO round covered with a 24 ps margin.
-  The top's sign-off and its own views read the tile's derated and early
-  views instead (`runs/handoff_views.rst`, section Tile views), on which
-  hold at the worst tile inputs reads within 2 ps of flat timing. A trial
-  build of the top with every stage on the derated and early views ended
-  3.3 ps short of setup at SS on one input path into S1, behind hold cells
-  that the ECO's hold repair put at the port (`runs/navan_hash_route.rst`,
-  section Trial on the sign-off views). With the third ECO round's search
-  for late input paths repeated until no hold cell is left to shorten, the
-  trial's final report reads setup +9.5 ps at its worst flop and hold +8.1
-  ps at FF. Its sign-off run had not finished at this commit, so the flow
-  keeps the first views and the committed top stays the signed-off one.
+- Two margins of the top on the sign-off views are thin. The shift
+  phases lie 2.005 ns apart at their closest, against the 2.0 ns target,
+  where the earlier top had 2.049 ns, and sign-off's worst hold is +2.2 ps
+  in capture at FF, from a scan-enable flop to a scan flop's SE pin. Both
+  pass, and neither was worked on.
 - The flow's stage reports at both levels time the slow and fast corners
   in one session, since the same sessions repair timing. The port budgets
   there count from the register nearest the mean clock arrival at both
   corners, which can differ from sign-off's by a few ps, and the shift
-  phases' latencies mix the two corners (663 ps at SS for `test_phase0` at
-  the top's flops, where the slow corner alone gives 718 ps). The final
+  phases' latencies mix the two corners (677.5 ps at SS for `test_phase0`
+  at the top's flops, where the slow corner alone gives 730.9 ps). The final
   reports of both levels time each corner alone, the top's on the tile
   views that sign-off reads, and they agree with sign-off
   (`runs/hash_tile_route.rst`, and `runs/navan_hash_route.rst`, section
@@ -168,10 +154,11 @@ Icarus Verilog, KLayout and Python 3.11.
 | `scripts/four_state.sh` | Four-state reset simulation in Icarus |
 
 `build/` holds every result. Each stage is redone when the content of its
-inputs changes, so a fresh checkout rebuilds only what changed. Both levels
-run on eight threads. In the stage-by-stage builds, the tile's flow took
-about 2 hours 10 minutes from a clean build, 77 minutes of it in detailed
-routing and 43 in the ECO's route (`runs/hash_tile_route.rst`, section
-Finer M5 grid). The top's took about 5 hours 30 minutes on the tile's views,
-with 9 minutes to global route, 67 in detailed routing and 60 to 75 in the
-route of each of the three ECO rounds (`runs/navan_hash_route.rst`).
+inputs changes, so a fresh checkout rebuilds only what changed. The tile
+runs on eight threads and the top on twelve. The tile's flow took about 2
+hours 10 minutes from a clean build, 77 minutes of it in detailed routing
+and 43 in the ECO's route (`runs/hash_tile_route.rst`, section Finer M5
+grid). The top's took 3 hours 52 minutes on the tile's views, with 10
+minutes to global route, 54 in detailed routing and 54 in the route of
+each of the three ECO rounds (`runs/navan_hash_route.rst`, section Flow on
+the sign-off views).

@@ -289,7 +289,21 @@ with three threads:
 
 The shift power at TT is 22.4 mW in all (top 2.99 mW, tiles 2.41 to 2.46
 mW). The top holds 16,822 cells and 2,705 taps, so the block has 207,783
-placed cells with taps. The phases now lie 2.005 ns apart at their closest,
-against 2.049 ns on the earlier top, so the margin there is thin. The
-chain map, the IR maps and the layout pictures in the repository come from
-this top.
+placed cells with taps. The chain map, the IR maps and the layout pictures
+in the repository come from this top.
+
+Two margins are thin. The phases lie 2.005 ns apart at their closest,
+against 2.049 ns on the earlier top. The check's slow-corner log gives the
+pair. Phase 1 arrives last, at 1,142.7 ps, at the D2 flop
+``u_delay_line.quarter[1].phv_d2[93]``, whose clock the first two ECO
+rounds delayed (net ``eco_clock_delay_net_5515574``) to give its late
+input paths more time at the slow corner in func. The phase clocks ride
+the functional tree, so that delay reaches phase 1 too. Phase 2 arrives
+first, at 647.2 ps, at the lockup latch ``scan_lockup_13``. On the earlier
+top the same kinds of cell gave 1,089.4 ps (another D2 flop) and 638.5 ps.
+
+The worst hold, +2.2 ps in capture at FF, runs from the phase 1 scan-enable
+flop to the SE pin of a read-return flop on phase 1. Its data path is an
+inverter, the test-mode AND gate and one buffer, 66 ps in all, and the
+launch and capture clocks leave the clock mux through separate chains of
+delay buffers. Both margins pass, and neither was worked on.

@@ -115,9 +115,12 @@ the flow and of the records, none of which fails a check.
   found.
 - Two margins of the top on the sign-off views are thin. The shift
   phases lie 2.005 ns apart at their closest, against the 2.0 ns target,
-  where the earlier top had 2.049 ns, and sign-off's worst hold is +2.2 ps
-  in capture at FF, from a scan-enable flop to a scan flop's SE pin. Both
-  pass, and neither was worked on.
+  where the earlier top had 2.049 ns. Phase 1 arrives last at a D2 flop
+  whose clock the ECO delayed for func setup, and the phase clocks ride
+  that tree. Sign-off's worst hold is +2.2 ps in capture at FF, from a
+  scan-enable flop to a scan flop's SE pin on the same phase. Both pass,
+  and neither was worked on (`runs/release.rst`, section Top on the
+  sign-off views).
 - The flow's stage reports at both levels time the slow and fast corners
   in one session, since the same sessions repair timing. The port budgets
   there count from the register nearest the mean clock arrival at both

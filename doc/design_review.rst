@@ -233,10 +233,14 @@ in ``signoff/pending`` since that release run (commit a5126d8).
        workload reads 0.50% VDD and 0.44% VSS at 1.25 times its 22.3 mW on
        that top. The maps of both workloads are in ``doc/ir``.
    * - 6
-     - Global-route overflow and the nets across each 10 um cut of the spine.
+     - Global-route overflow, the nets across each 10 um cut of the spine,
+       and the congestion map of the top.
      - No overflow on the real tile views (commit 3d78ead). The busiest cut
        is at the west end, with 533 of 832 M4 tracks (64%), and no other cut
-       uses more than 54%.
+       uses more than 54%. The map of the top on the sign-off views (commit
+       28b68e4, ``runs/navan_hash_congestion.png``) has no gcell over its
+       capacity, and its fullest gcells lie in narrow bands along the tile
+       edges that face the spine.
    * - 7
      - Placed timing at SS of the broadcast, decode and read-return paths.
      - Placed on provisional views (commit e891459), the broadcast reads

@@ -192,3 +192,28 @@ the same clock buffer. The mean clock insertion that the top balances
 against is 195 ps at SS and 122 ps at FF, within 1 ps of the previous tile.
 The tile's LEF changed only in its obstructions, and its pins stand where
 they were.
+
+Congestion map
+--------------
+
+Global route keeps each gcell's usage and capacity in its database, and
+``flow/common/congestion_map.py`` draws them from ``5_1_grt.odb`` of the
+tile above (``runs/hash_tile_congestion.png``). Each 0.57 um gcell is
+coloured by the fuller direction's share of tracks that are blocked or
+carry a wire: pale under 50%, blue under 70%, yellow under 85%, orange
+under 95%, red under 100% and purple when full. A blocked track counts as
+used, so the M2 rails and the M5 and M6 straps raise every gcell, and the
+figures are higher than the router's own report (M2 73%, M4 65%, M6 48%
+of the free tracks in its log).
+
+.. code-block:: text
+
+   5_1_grt.odb: 19600 gcells outside macros, fuller direction's share of tracks blocked or in use
+   at least 85%: 53.4% of gcells
+   at least 95%: 8.3% of gcells
+   over 100%: 0 gcells
+
+No gcell is over its capacity. The gcells at 95% or more are nearly all in
+the horizontal direction, in a band from x = 30 to 50 um over the whole
+height of the tile, and the tile's edges stay below 70%. Detailed routing
+ended with no DRC errors on this route.

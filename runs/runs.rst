@@ -14,7 +14,9 @@ column a trial whose change was not committed.
 The pictures in this folder are written by the flow. ``make`` copies each
 level's placement picture (``flow/common/placement_image.py``, with the
 worst setup path in red) and draws the routed layout from the final GDS
-(``flow/hash_tile/layout_image.py`` and ``flow/navan_hash/layout_image.py``).
+(``flow/hash_tile/layout_image.py`` and ``flow/navan_hash/layout_image.py``),
+and it draws each level's congestion map from its global route database
+(``flow/common/congestion_map.py``).
 The committed ones come from the tile of commit cd80c61, which the release
 run repeated, and from the top of commit 28b68e4. The main figures
 in ``runs/signoff.csv`` are written by ``signoff run --record``, and the

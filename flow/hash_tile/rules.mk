@@ -28,7 +28,7 @@ hash_tile-cts: $(TILE)/5_cts.odb
 hash_tile-grt: $(TILE)/5_1_grt.odb
 hash_tile-route: $(TILE)/5_2_route.odb
 hash_tile-final: $(TILE)/6_final.odb $(TILE)/6_final.gds $(TILE)/reports/6_final_timing.txt \
-	runs/hash_tile_place.png runs/hash_tile_route.png
+	runs/hash_tile_place.png runs/hash_tile_route.png runs/hash_tile_congestion.png
 hash_tile-views: $(TILE_VIEW_FILES)
 
 # Synthesis
@@ -162,6 +162,9 @@ runs/hash_tile_place.png: $(TILE)/reports/4_place.png
 
 runs/hash_tile_route.png: $(TILE)/6_final.gds flow/hash_tile/layout_image.py
 	$(PYTHON_EXE) flow/hash_tile/layout_image.py $< $(ASAP7)/KLayout/asap7.lyp $@
+
+runs/hash_tile_congestion.png: $(TILE)/5_1_grt.odb flow/common/congestion_map.py flow/common/placement_image.py
+	$(OPENROAD_PYTHON) flow/common/congestion_map.py $< $@ $(TILE)/reports/5_1_grt_congestion_map.txt
 
 # Checks on the placed tile
 hash_tile-early: $(TILE)/4_place.odb

@@ -43,7 +43,7 @@ navan_hash-place: $(TOP)/4_place.odb $(TOP)/reports/4_place.png
 navan_hash-cts: $(TOP)/5_2_test_hold.odb
 navan_hash-route: $(TOP)/5_4_route.odb
 navan_hash-final: $(TOP)/6_final.gds $(TOP)/reports/6_report.txt runs/navan_hash_place.png \
-	runs/navan_hash_route.png doc/chain_map.rst
+	runs/navan_hash_route.png runs/navan_hash_congestion.png doc/chain_map.rst
 navan_hash-views: $(TOP_VIEW_FILES)
 
 # The whole sign-off run
@@ -219,6 +219,9 @@ runs/navan_hash_place.png: $(TOP)/reports/4_place.png
 
 runs/navan_hash_route.png: $(TOP)/6_final.gds flow/navan_hash/layout_image.py
 	$(PYTHON_EXE) flow/navan_hash/layout_image.py $< $(ASAP7)/KLayout/asap7.lyp $@
+
+runs/navan_hash_congestion.png: $(TOP)/5_3_grt.odb flow/common/congestion_map.py flow/common/placement_image.py
+	$(OPENROAD_PYTHON) flow/common/congestion_map.py $< $@ $(TOP)/reports/5_3_grt_congestion_map.txt
 
 # Chain and phase map for the tester, from the chains as built
 doc/chain_map.rst: $(TOP)/6_final.odb flow/navan_hash/chain_map.py $(HASH_TILE_CHAINS)

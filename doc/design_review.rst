@@ -3,7 +3,7 @@ navan-hash design review
 
 The plan was checked against the specification by working concrete cases
 through it and recomputing its budgets. Each entry below is a fault shown with a
-failing case, the change made to the plan, and the test or run that will show
+failing case, the change made to the plan, and the test or run that shows
 the change works. No target was relaxed. Severity is serious where the block
 would fail in use or miss a target, and moderate where a budget or a statement
 fails but a change inside the plan mends it.
@@ -209,17 +209,18 @@ in ``signoff/pending`` since that release run (commit a5126d8).
    * - 2
      - Capture-mode setup and hold of the scan enable flops in ``signoff``
        at the top, and in the flat timing check.
-     - ``signoff`` on the final top (commit 704bce0): setup and hold pass in
-       capture at SS and FF. Flat timing of that top in capture: setup +773
-       ps at SS and hold +3 ps at FF. Its one miss then was setup in func, on
-       the broadcast, which the ECO rounds closed. In the release run both
-       checks pass in every mode.
+     - At the first full pass (commit 704bce0) ``signoff`` passed setup and
+       hold in capture at SS and FF, and the top's one miss was setup in func
+       on the broadcast, which later ECO rounds closed. On the top of commit
+       28b68e4 both checks pass in every mode. Flat timing there gives +782
+       ps of setup at SS and +2.2 ps of hold at FF in capture.
    * - 3
      - The scan shift simulation through all 48 chains on all four phases,
        and the chain check of the flops outside chains.
-     - Pass on the final top of commit 704bce0 and its tile: 48 chains of 784
-       bits, 37,632 bits checked on all four phases. The chain check finds the
-       nine test-control flops outside the chains and 48 lockup latches.
+     - Pass at the first full pass (commit 704bce0) and on the top of commit
+       28b68e4 with its tile. The simulation checks 37,632 bits on 48 chains
+       of 784 bits over all four phases. The chain check finds the nine
+       test-control flops outside the chains and 48 lockup latches.
    * - 4
      - The reset runs of the testbench and the four-state simulation.
      - Pass. The four-state simulation sees no unknown control output after
@@ -228,25 +229,25 @@ in ``signoff/pending`` since that release run (commit a5126d8).
      - ``signoff`` IR at both levels with the bumps as feed points, and the
        IR maps of both workloads.
      - The tile passes at 0.20% against its 0.4% share, with M5 straps at
-       2.7 um. The final top of commit 704bce0, with M8 and M9 straps of
-       2.0 um, passes at 1.80% VDD and 1.64% VSS against its 2.0%. The shift
-       workload reads 0.50% VDD and 0.44% VSS at 1.25 times its 22.3 mW on
+       2.7 um. The top of commit 28b68e4, with M8 and M9 straps of 2.0 um,
+       passes at 1.80% VDD and 1.64% VSS against its 2.0%. The shift
+       workload reads 0.50% VDD and 0.44% VSS at 1.25 times its 22.4 mW on
        that top. The maps of both workloads are in ``doc/ir``.
    * - 6
      - Global-route overflow, the nets across each 10 um cut of the spine,
        and the congestion map of the top.
      - No overflow on the real tile views (commit 3d78ead). The busiest cut
        is at the west end, with 533 of 832 M4 tracks (64%), and no other cut
-       uses more than 54%. The map of the top on the sign-off views (commit
-       28b68e4, ``runs/navan_hash_congestion.png``) has no gcell over its
-       capacity, and its fullest gcells lie in narrow bands along the tile
-       edges that face the spine.
+       uses more than 54%. The congestion map of the top of commit 28b68e4
+       (*navan_hash clock tree, routing and ECO*, section Congestion map) has
+       no gcell over its capacity, and its fullest gcells lie in narrow bands
+       along the tile edges that face the spine.
    * - 7
      - Placed timing at SS of the broadcast, decode and read-return paths.
      - Placed on provisional views (commit e891459), the broadcast reads
        +0.5 ps, the input decode +57.5 ps and the read return +334 ps and
-       +253 ps. On the real views the top met setup at global route (0.0 ps
-       after repair with 25 ps of margin).
+       +253 ps. On the real tile views (commit 3d78ead) the top met setup at
+       global route (0.0 ps after repair with 25 ps of margin).
    * - 8
      - The test-mode bench run in gate simulation from all ones and from
        random starts, the four-state simulation with ``test_clk`` stopped and

@@ -16,8 +16,10 @@ Views
 ``make navan_hash-views`` writes the views from the final database into
 ``build/navan_hash/views``, and ``make hash_tile-views`` the tile's into
 ``build/hash_tile/views``. ``make`` builds both sets. The figures in this
-section come from the views of the signed-off block (release run, commit
-a5126d8), as the run record *Hand-off timing models* gives them.
+section come from the views of the earlier top (release run, commit a5126d8),
+as the run record *Hand-off timing models* gives them. The views of the top
+of commit 28b68e4 are written by the same scripts, and their comparison with
+flat timing was not repeated.
 
 ================================= ==============================================================
 File                              Contents
@@ -82,7 +84,7 @@ clock tree starts at that pin. ``hash_tile_SS_derated.lib`` holds the
 tile's derate in its input checks and its late output arcs, and
 ``hash_tile_SS_early.lib`` its early output arcs. The top's sign-off and
 the top's models read these two, and hold at the tile inputs reads within
-2 ps of flat timing on them, and since commit 28b68e4 every stage of the
+2 ps of flat timing on them, and since commit 4ca2899 every stage of the
 top's flow reads them too. ``hash_tile_SS.lib``, with a sharp clock edge
 and the model writer's arcs, is the plain model, which the earlier top was
 built on.

@@ -138,8 +138,9 @@ Ports of ``navan_hash``
 Ports of ``hash_tile``
 ----------------------
 
-The tile is placed eight times. Its inputs come from the top's S1 register and
-each of its outputs is driven directly by a flop.
+The tile is placed eight times. Its ``phv_valid``, ``phv_data``, ``cfg_write``
+and ``cfg_read`` inputs come from the top's S1 register. Each of its outputs
+comes from a flop and is driven by a buffer beside its pin.
 
 .. list-table::
    :header-rows: 1
@@ -240,21 +241,21 @@ valid only for a lookup (``phv_in_valid`` high and ``phv_in_cfg`` low) while the
 tile's CONTROL enable is set. Idle slots and configuration PHVs give no result
 in any tile.
 
-As an example at three ways, tile 2 is loaded with:
+As an example, tile 2 is loaded with:
 
 * SELECT = ``0x00000003``, so select 0 names container 3 and selects 1 to 5
   name container 0,
 * KEY_MASK ``0x0000FFFF`` at address 2 and 0 at addresses 3 and 4,
 * column mask j = ``1 << j`` in word 0 (address 8+3j) for j below 16, and zero
-  in all other column words,
-* SEED 0 at address 5 and ``0x0000003F`` at address 6,
+  in all other column words up to address 91,
+* SEED ``0x0FC00000`` at address 5,
 * CONTROL = 1.
 
 A lookup whose container 3 holds ``0xABCD`` then gives
-hash = ``0x3F_0000_ABCD``. Tile 2 returns indices ``0x3CD``, ``0x02A`` and
-``0x000`` for ways 0 to 2 and tag ``0xFC``, which the top presents as
-``result_valid[2]`` = 1, ``result_index[89:60]`` = {``0x000``, ``0x02A``,
-``0x3CD``} and ``result_tag[23:16]`` = ``0xFC``.
+hash = ``0x0FC0_ABCD``. Tile 2 returns indices ``0x3CD`` and ``0x02A`` for
+ways 0 and 1 and tag ``0xFC``, which the top presents as ``result_valid[2]`` =
+1, ``result_index[59:40]`` = {``0x02A``, ``0x3CD``} and ``result_tag[23:16]`` =
+``0xFC``.
 
 
 Results
@@ -265,18 +266,18 @@ Tile t owns ``result_valid[t]``, ``result_tag[8t+7:8t]`` and, for way w,
 row from west to east and tiles 4 to 7 the south row. Tile t sits in column
 ``t mod 4``.
 
-====== ====== ================ ============== ======================== ========================
-Tile   Column ``result_valid`` ``result_tag`` ``result_index``, 3 ways ``result_index``, 2 ways
-====== ====== ================ ============== ======================== ========================
-0      0      0                7:0            29:0                     19:0
-1      1      1                15:8           59:30                    39:20
-2      2      2                23:16          89:60                    59:40
-3      3      3                31:24          119:90                   79:60
-4      0      4                39:32          149:120                  99:80
-5      1      5                47:40          179:150                  119:100
-6      2      6                55:48          209:180                  139:120
-7      3      7                63:56          239:210                  159:140
-====== ====== ================ ============== ======================== ========================
+====== ====== ================ ============== ==================
+Tile   Column ``result_valid`` ``result_tag`` ``result_index``
+====== ====== ================ ============== ==================
+0      0      0                7:0            19:0
+1      1      1                15:8           39:20
+2      2      2                23:16          59:40
+3      3      3                31:24          79:60
+4      0      4                39:32          99:80
+5      1      5                47:40          119:100
+6      2      6                55:48          139:120
+7      3      7                63:56          159:140
+====== ====== ================ ============== ==================
 
 ``result_index`` and ``result_tag`` carry no meaning while the tile's
 ``result_valid`` bit is low. An idle slot still passes through the delay line,
@@ -704,7 +705,9 @@ scan-enable flops. Each tile has six chains on its phase. The block has 48
 chains, ``scan_in[i]`` to ``scan_out[i]``, twelve on each phase. A chain is one
 tile chain joined to a segment of the top group on the same phase, with a
 lockup latch at every junction of a tile chain and a top segment. No chain
-crosses to another phase. As built, a chain holds 779 to 784 flops.
+crosses to another phase. As built, a chain holds 779 to 784 flops (the chain
+check on the top of commit 28b68e4, *Release run*, section Top on the sign-off
+views).
 
 A chain on phase p takes ``scan_in[i]`` at the rising edges of
 ``test_phase<p>`` and changes ``scan_out[i]`` after them. The full chain and

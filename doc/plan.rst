@@ -2,10 +2,11 @@ navan-hash plan
 ===============
 
 navan-hash is the key selection and hash unit of one exact-match stage in a
-6.4 Tb/s switch. The chip has eight pipelines of twelve match stages, so it
+6.4 Tb/s switch. The chip has eight pipelines of twelve match stages and
 carries 96 copies of this block. Each pipeline serves eight 100GbE ports, or
-1.19 billion minimum-size packets a second, so the stage takes one 512-bit PHV
-(thirty-two 16-bit containers) in every cycle at 1.20 GHz and never stalls.
+1.19 billion minimum-size packets a second. The stage therefore takes one
+512-bit PHV (thirty-two 16-bit containers) in every cycle at 1.20 GHz and never
+stalls.
 
 The block has eight tiles, one for each exact-match table of the stage. A tile
 picks six containers out of the PHV through a crossbar and masks them into a
@@ -20,8 +21,8 @@ and sends the results north to the table SRAM block.
 What is seen at the ports and registers, down to the edge, is given in
 *navan-hash interface*. This plan explains how the block is built and why it
 has the sizes it has. It was written at three ways before the first synthesis
-set ``WAYS`` to 2 (see Size), and each figure marked as an estimate is
-replaced by a measured one as the flow produces it.
+set ``WAYS`` to 2 (see Size). Figures marked as estimates are kept as the plan
+made them, and the measured figures are in the README's table of targets.
 
 
 Targets
@@ -63,8 +64,10 @@ the chains were sized for the worst of the two. The first synthesis then gave
 29,203 cells a tile at three ways and 23,322 at two, and 7,311 at the top, so
 the block would be about 241,000 cells before placement at three ways and
 194,000 at two. Placement adds taps and buffers (about 1,300 a tile and 5,000 at
-the top in the first placed runs), which puts two ways near 203,000 placed
-cells and three ways near 255,000. ``WAYS`` is therefore 2. The three-way
+the top in the first placed runs), which puts two ways near 209,000 placed
+cells and three ways near 256,000. ``WAYS`` is therefore 2. As built, the
+block has 207,783 placed cells with taps (*Release run*, section Top on the
+sign-off views). The three-way
 figures below are kept where they sized the plan, and the two-way ones are
 given beside them. The run record *First synthesis and the choice of WAYS*
 has the counts.
@@ -173,13 +176,17 @@ creates the generated clocks on their Y pins.
 Twelve clock muxes sit beside it, each a ``clock_mux`` wrapper of
 ``INVx2_ASAP7_75t_R`` and ``AO22x2_ASAP7_75t_R`` with ``test_mode`` as select.
 A mux passes ``core_clk`` when ``test_mode`` is 0 and its phase when it is 1.
-Eight drive the tiles (tile t gets phase ``t mod 4``, so column c shifts on
+Eight drive the tiles (tile t gets phase ``t mod 4``, which puts column c on
 ``test_phase<c>``, two tiles a phase) and four drive the top groups (group q
-gets phase q). Each mux roots its own tree, so in test the phases ride the
-functional trees. In func all twelve trees are balanced together for
-``core_clk``. Adjacent phases must be at least 2.0 ns apart at the flops, so the
-trees of neighbouring phases may differ by up to 0.5 ns in insertion delay, and
-the func balance holds them far closer than that. At tile level the clock port
+gets phase q). Because each mux roots its own tree, the phases ride the
+functional trees in test. In func all twelve trees are balanced together for
+``core_clk``. Adjacent phases must be at least 2.0 ns apart at the flops, and
+the trees of neighbouring phases may therefore differ by up to 0.5 ns in
+insertion delay. The func balance does not hold them far inside that. On the
+built top the closest pair, phases 1 and 2, are 2.005 ns apart at SS, because
+phase 1 arrives last (1,142.7 ps) at a D2 flop whose clock the ECO
+delayed and phase 2 first (647.2 ps) at a lockup latch (*Release run*,
+section Top on the sign-off views). At tile level the clock port
 is ``clk``, named ``core_clk`` in the func SDC and ``test_phase`` (10 ns) in
 shift and capture.
 
@@ -225,7 +232,9 @@ Scan
 ----
 
 Every flop other than these nine is a scan flop. The counts below are planning
-estimates from the RTL structure, and the first synthesis replaces them.
+estimates from the RTL structure. The first synthesis counted 5,450 flops a
+tile at three ways and 4,230 at two (*First synthesis and the choice of
+WAYS*).
 
 ================================================================ ========== ==========
 Tile register                                                    3 ways     2 ways
@@ -252,22 +261,29 @@ Top total                                                        3,558      3,47
 ================================================================ ========== ==========
 
 At three ways the block holds 8 x 5,482 + 3,558 = 47,414 flops, of which 47,405
-are on chains. Over 48 chains that is about 990 a chain. As built at two ways,
-the chains hold 779 to 784 flops each, with 48 lockup latches and the nine
-test-control flops outside them (release run, commit a5126d8).
+are on chains. Over 48 chains that is about 990 a chain. As built at two ways
+on the top of commit 28b68e4, the chains hold 779 to 784 flops each, with 48
+lockup latches and the nine test-control flops outside them (*Release run*,
+section Top on the sign-off views).
 
 Each tile has six chains, all on its phase, through ``scan_in[5:0]`` and
-``scan_out[5:0]`` on its pin edge, so a tile chain holds about 914 flops. The top
-has 48 chains, one per tile chain. Each top chain is a segment of the top group
-on the same phase followed by one tile chain, with a lockup latch
-(``DLLx1_ASAP7_75t_R`` on the launching clock) at the junction, because the top
-group's tree and the tile's tree differ. That is one latch per chain, 48 in all.
-No chain crosses to another phase. Per phase, the two tiles give twelve tile
-chains and the phase's group gives twelve segments. Groups 1 to 3 hold about
-878 flops (128 PHV bits in each of six registers, two tiles' results and a
-column register) and group 0 about 915 with the control flops, so the segments
-are 73 to 77 flops and the chains 986 to 991, well within the 10% balance. At
-100 MHz a chain loads in about 10 us.
+``scan_out[5:0]`` on its pin edge. The top has 48 chains, one per tile chain.
+Chain 6t + j enters at ``scan_in[6t+j]``, runs through chain j of tile t, then
+through a lockup latch (``DLLx1_ASAP7_75t_R``, clocked with the tile) and a
+segment of the top group on the tile's phase, and leaves at
+``scan_out[6t+j]``. The latch is needed because the tile's tree and the top
+group's tree differ. That is one latch per chain, 48 in all. No chain crosses
+to another phase. Per phase, the two tiles give twelve tile chains and the
+phase's group gives twelve segments.
+
+At three ways a tile chain would hold about 914 flops. Groups 1 to 3 would hold
+about 878 flops (128 PHV bits in each of six registers, two tiles' results and
+a column register) and group 0 about 915 with the control flops, which gives
+segments of 73 to 77 flops and chains of 986 to 991, well within the 10%
+balance. As built at two ways, a tile chain holds 708 or 709 flops and a
+segment 71 or 72 flops in groups 1 to 3 and 74 or 75 in group 0 (*navan-hash
+scan chain and phase map*, section Chains). At 100 MHz the longest chain
+(784 flops) loads in about 8 us.
 
 Shift is the other peak workload, since random fill toggles about half the
 flops on every shift edge. Two things keep it down. Each phase edge moves only
@@ -317,25 +333,27 @@ Every signal pin is on the long south edge, and the other three edges have
 none. The north row is placed R0 and the south row MX, so the pins of all tiles face
 the spine at the same x positions.
 
-==================================================== ========
-Tile pins on the south edge                          3 ways
-==================================================== ========
-``phv_data``                                         512
-``phv_valid``, ``cfg_write``, ``cfg_read``           3
-``clk``, ``rst_n``                                   2
-``cfg_rdata``                                        32
-``result_valid``, ``result_index``, ``result_tag``   39
-``scan_en``, ``scan_in``, ``scan_out``               13
-Total                                                601
-==================================================== ========
+==================================================== ======== ========
+Tile pins on the south edge                          3 ways   2 ways
+==================================================== ======== ========
+``phv_data``                                         512      512
+``phv_valid``, ``cfg_write``, ``cfg_read``           3        3
+``clk``, ``rst_n``                                   2        2
+``cfg_rdata``                                        32       32
+``result_valid``, ``result_index``, ``result_tag``   39       29
+``scan_en``, ``scan_in``, ``scan_out``               13       13
+Total                                                601      591
+==================================================== ======== ========
 
-The pins are on M5, whose 48 nm pitch gives 2,625 tracks across 126 um. At one
-pin on every third track (0.144 um) the 601 pins take 87 um of the edge and 23%
-of its M5 tracks, which leaves the tracks between pins for routes leaving the
-pin row. The PHV pins are in container order, so each spine tap drops straight
-onto its pin. The result and ``cfg_rdata`` pins are at the east end of the edge
-next to the channel that the results take north, ``clk`` is in the middle and
-the scan pins are at the west end.
+The pins are on M5, whose 48 nm pitch gives 2,625 tracks across the 126 um of
+the three-way tile. At one pin on every third track (0.144 um) its 601 pins take
+87 um of the edge and 23% of its M5 tracks, which leaves the tracks between
+pins for routes leaving the pin row. The built two-way tile has 591 pins on an
+edge of 111.726 um. The PHV pins are in container order, west to east, and
+each spine tap drops straight onto its pin. They fill the edge in two halves
+either side of the other signals, which sit together in the middle in the
+order scan inputs, scan enable, reset, strobes, ``clk``, ``cfg_rdata``,
+results and scan outputs (``flow/hash_tile/floorplan.tcl``).
 
 Inside the tile the S2 row lies along the pin edge, with the crossbar and key
 register behind it. The column-mask field fills the rest, one band per hash bit
@@ -365,7 +383,10 @@ leaves on the east edge along the east strip, the results leave north and the
 test ports sit south.
 
 The spine's height comes from its worst cut, just west of column 3, where the
-bus to the east strip is still full.
+bus to the east strip is still full. Global route of the first top on the real
+tile views (commit 3d78ead) found its busiest cut at the west end of the spine
+instead, where 533 of the 832 M4 tracks are used, or 64% (*navan_hash clock
+tree, routing and ECO*, section Real tile views).
 
 ================================================================== ============
 Horizontal nets at the cut west of column 3                        Nets
@@ -403,18 +424,18 @@ the north and south edges for the pins, or 170 um. The planning die is
 therefore 580 x 170 um (98,600 um2). On the measured tile the die is
 508.464 x 156.600 um (79,626 um2), as first built at commit 3d78ead.
 
-========= ============================================================ ==========
-Edge      Ports                                                        Pins
-========= ============================================================ ==========
-west      ``core_clk``, ``core_rst_n``, ``phv_in_valid``,              516
+========= ============================================================ ======== ========
+Edge      Ports                                                        3 ways   2 ways
+========= ============================================================ ======== ========
+west      ``core_clk``, ``core_rst_n``, ``phv_in_valid``,              516      516
           ``phv_in_cfg``, ``phv_in_data``, within the spine's 40 um
-east      ``phv_out_valid``, ``phv_out_cfg``, ``phv_out_data``,        514
+east      ``phv_out_valid``, ``phv_out_cfg``, ``phv_out_data``,        514      514
           along the east strip
-north     ``result_valid``, ``result_index``, ``result_tag``, above    312
+north     ``result_valid``, ``result_index``, ``result_tag``, above    312      232
           each tile's column
-south     ``test_clk``, ``test_rst_n``, ``test_mode``, ``scan_en``,    100
+south     ``test_clk``, ``test_rst_n``, ``test_mode``, ``scan_en``,    100      100
           ``scan_in``, ``scan_out``
-========= ============================================================ ==========
+========= ============================================================ ======== ========
 
 The west pins are on M4 and M6 at every second track, which gives 416 + 312 =
 728 places in the spine's 40 um for 516 pins. The east strip spans the die
@@ -439,19 +460,19 @@ whose straps carry the feed points.
 
 The limit is 3% of static drop per rail at 1.25 times the power of each peak
 workload. Static drop is proportional to current, and at a fixed supply so is
-power, so the limit is 3 / 1.25 = 2.4% at the measured power. The drops of the
-two levels add at a tile's cells, so we share it out as 0.4% for the tile (from
-its M6 pins to its rails) and 2.0% for the top (from the bumps to the tile pins
-and the top's cells).
+power. The limit is therefore 3 / 1.25 = 2.4% at the measured power. Because
+the drops of the two levels add at a tile's cells, we share it out as 0.4% for
+the tile (from its M6 pins to its rails) and 2.0% for the top (from the bumps to
+the tile pins and the top's cells).
 
-A first estimate of 1.1 W/mm2 in the tiles (about 9 mW a tile) puts the top's
-drop near 1.8%, close to its share. We therefore design the top grid and the
-placement of the hot registers rather than take stock settings. The east strip
-is the clearest case. Packed at the east end of the spine, the delay line
-would draw about 10 mW from the nearest bump of each rail, about 3.2% of drop.
-Spread over the 170 um height it draws from the bumps of three or four rows
-instead. These power figures are estimates until the workloads below are
-run.
+A first estimate of 1.1 W/mm2 in the tiles (about 9 mW a tile, where the tile's
+sign-off later measured 11.3 mW) puts the top's drop near 1.8%, close to its
+share. We therefore design the top grid and the placement of the hot
+registers rather than take stock settings. The east strip is the clearest
+case. Packed at the east end of the spine, the delay line would draw about
+10 mW from the nearest bump of each rail, about 3.2% of drop. Spread over the
+170 um height it draws from the bumps of three or four rows instead. These
+power figures are estimates.
 
 The functional workload is the testbench's sustained run, with random keys and
 masks in all tiles and a lookup in each cycle. The shift workload is the scan
@@ -510,12 +531,12 @@ Hold buffers must stay under 8% of cell area at each level.
 Risks
 -----
 
-The two-cycle hash reaches across the whole key and a field of 3,648 mask flops
-at 54% utilization, which leaves little room for its wiring. We organise the
-field in bands and let the trial placement move the split between S4 and S5.
-The partial register grows or shrinks with that split (24 flops a hash bit after
-two XOR levels, 6 after four), which moves the tile's flop count by up to about
-700.
+The two-cycle hash reaches across the whole key and a field of mask flops
+(3,648 at three ways, 2,688 at two) at 54% utilization, which leaves little
+room for its wiring. We organise the field in bands and let the trial placement
+move the split between S4 and S5. The partial register grows or shrinks with
+that split (24 flops a hash bit after two XOR levels, 6 after four), which moves
+the tile's flop count by up to about 700 at three ways and 500 at two.
 
 The 516-bit broadcast has one S1 register driving eight tiles and the east end
 over about 540 um. A spine retiming stage is held in reserve for it.

@@ -94,6 +94,23 @@ class ModelTest(unittest.TestCase):
 
     def test_interface_example(self):
         # the lookup example of the interface document
+        bench = Bench(ways=2)
+        bench.write(2, ADDR_SELECT, 3)
+        bench.write(2, ADDR_KEY_MASK, 0x0000_FFFF)
+        bench.write(2, ADDR_KEY_MASK + 1, 0)
+        bench.write(2, ADDR_KEY_MASK + 2, 0)
+        for j in range(28):
+            for word in range(3):
+                bench.write(2, ADDR_COLUMN_MASK + 3 * j + word, 1 << j if word == 0 and j < 16 else 0)
+        bench.write(2, ADDR_SEED, 0x0FC0_0000)
+        bench.write(2, ADDR_CONTROL, 1)
+        out = bench.out(bench.lookup(phv((3, 0xABCD))))
+        self.assertEqual(out.result_valid, 0b100)
+        self.assertEqual((out.result_index >> 40) & ((1 << 20) - 1), (0x02A << 10) | 0x3CD)
+        self.assertEqual((out.result_tag >> 16) & 0xFF, 0xFC)
+
+    def test_three_way_example(self):
+        # the same lookup at three ways, with the seed in two words
         bench = Bench(ways=3)
         bench.write(2, ADDR_SELECT, 3)
         bench.write(2, ADDR_KEY_MASK, 0x0000_FFFF)

@@ -23,7 +23,7 @@ ways by its own estimates (24,000 a tile and 15,000 at the top). From these
 counts the block is about 194,000 cells before placement at two ways and about
 241,000 at three. Placement adds taps, buffers and hold buffers (about 1,300
 a tile and 5,000 at the top on the first placed runs), which gives roughly
-203,000 placed cells at two ways and 255,000 at three. Two ways comes nearest,
+209,000 placed cells at two ways and 256,000 at three. Two ways comes nearest,
 so ``WAYS`` is 2 from commit 46d2de7 on.
 
 After the read-address predecode of that same commit the two-way tile

@@ -26,8 +26,11 @@ That explains most of the gap between the tile views and flat timing at tile
 0's ``phv_data[194]`` (11.1 ps of hold at FF, in *navan_hash clock tree, routing and
 ECO*, section Third round). The view misses 5% of the clock path to
 ``u_input.phv_s2[194]`` (134 to 136 ps) and of the 12.8 ps input buffer,
-about 7.4 ps. The views are also written from a sharp clock edge at ``clk``,
-and the top's tree delivers 14.5 ps of slew there at FF. In the tile alone,
+about 7.4 ps. These are figures of the tile timed alone without derates,
+while the same record's 140.7 ps of clock and 12.2 ps of buffer are flat
+timing of the top with the SDC's derates. The views are also written from a
+sharp clock edge at ``clk``, and the top's tree delivers 14.5 ps of slew
+there at FF. In the tile alone,
 the clock reaches that flop at 132.5 ps with a sharp edge, 134.8 ps at 10
 ps of slew and 136.8 ps at 20 ps, so about 3.2 ps later. Together that is
 about 10.6 of the 11.1 ps.
@@ -65,8 +68,8 @@ Changes
 * After the models, it times every data input (``phv_in_*``, ``scan_in``)
   from a sharp ``core_clk`` edge with no input delay, at each of the six
   slews, with the SDC's derates and without. ``merge_views.py`` adds the
-  difference in slack to the input's setup and hold (FF: 22 to 27 ps of hold
-  on ``phv_in_data``; SS: 38 to 47 ps of setup).
+  difference in slack to the input's setup and hold (22 to 27 ps of hold on
+  ``phv_in_data`` at FF and 38 to 47 ps of setup at SS).
 * In a second session, with the SDC's port loads left out, it writes a model
   without loads and the early arrival of every output with no load.
 * ``flow/navan_hash/early_view.py`` writes ``navan_hash_CORNER_early.lib``
@@ -146,9 +149,9 @@ The comparison was run outside the flow, from a scratch folder, on the ports of
 Tile views
 ----------
 
-The tile's views had the same two faults, and a third: they take ``clk`` as
-a sharp edge, and the top's tree gives it 12 to 21 ps of slew at FF and 22
-to 38 ps at SS (tiles 3 and 7 are the slowest). At 20 ps the tile's clock
+The tile's views had the same two faults and a third one. They take
+``clk`` as a sharp edge, while the top's tree gives it 12 to 21 ps of slew
+at FF and 22 to 38 ps at SS (tiles 3 and 7 are the slowest). At 20 ps the tile's clock
 reaches its flops about 4.5 ps later. The top's sign-off and the top's own
 views read these views. The top's flow reads them too, so we left
 ``hash_tile_CORNER.lib`` as it is, since a change to it rebuilds the top
@@ -167,9 +170,9 @@ from synthesis, and added two views beside it:
   setup at SS).
 * ``hash_tile_CORNER_early.lib``: the same, with each output's delay tables
   moved by its late minus its early arrival, both at no load and without
-  derate (``flow/hash_tile/early_view.py``; up to 9.3 ps at FF, 12.9 at TT
-  and 19.5 at SS). A shift keeps the tables' load dependence, which is
-  right here because the early and late paths of an output end in the same
+  derate. The shift is up to 9.3 ps at FF, 12.9 ps at TT and 19.5 ps at SS
+  (``flow/hash_tile/early_view.py``). A shift keeps the tables' load
+  dependence, which is right here because the early and late paths of an output end in the same
   output buffer. (Both views' output arcs were later measured at
   each load, section Output arcs at a load.)
 

@@ -50,8 +50,9 @@ worst path at global route runs from the ``rst_n`` port, 600 ps into the
 cycle, through three AND levels into the predecoded read group register
 (``u_config.read_group_s3``).
 
-Detailed routing took 117 minutes on six threads and ended clean after its
-seventh iteration:
+Detailed routing took 117 minutes on six threads. The lines below are its
+first six iterations, which brought the violations down to 2. The seventh
+ended with none (the Stages table gives 0), and its line is not kept:
 
 .. code-block:: text
 
@@ -113,8 +114,9 @@ Sign-off
 passed and two failed. ``record`` failed only because ``runs/signoff.csv`` had
 no row yet, and a second whole run with ``--record`` wrote it. Setup and hold
 pass in func, shift and capture at SS and FF, and so do the equivalence, LVS,
-DRC, gate simulation, coverage and mutant checks. Static IR drop misses the
-tile's share of 0.4% by a little:
+DRC, gate simulation, coverage and mutant checks (the summary lines of that
+run are not kept). Static IR drop misses the tile's share of 0.4% by a
+little:
 
 .. code-block:: text
 

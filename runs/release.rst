@@ -54,10 +54,11 @@ navan_hash views             09:38         LEF, netlist, SDC and Liberty the sam
 
 Times are those of the output files (22:50 on the first day to the next
 morning). The tile took two hours from an empty folder. The top's detailed
-route and first ECO round took 76 and 82 minutes. The second and third ECO
-rounds took 130 and 100 minutes, up to 40% longer than in the stage-by-stage
-build for the same routing iterations, while sign-off runs shared the
-machine. The views of the top are compared with those that the flow of
+route and first ECO round took 76 and 82 minutes. The second ECO round's
+finish time includes the stop and the move to commit be01e32. Its run
+after the restart took 130 minutes and the third round 100, longer than in
+the stage-by-stage build for the same routing iterations, while sign-off
+runs shared the machine. The views of the top are compared with those that the flow of
 commit be01e32 wrote from the stage-by-stage build.
 
 Sign-off
@@ -98,7 +99,7 @@ top.
 At a release the tile's mutant figure is that of the top's workload test
 alone, 29 of 30 (96.7% against the limit of 85%). The survivor is caught by
 the tile's own testbench, which a release does not count, and the top
-cannot reach it (``runs/verification.rst``). The top's figure is 30 of 30.
+cannot reach it (*Testbench coverage and mutants*). The top's figure is 30 of 30.
 The ``lock`` check passed at both levels, and ``record`` found every main
 figure within 2% of ``runs/signoff.csv``.
 
@@ -131,7 +132,7 @@ Repeated with the new testbench
 
 Commit 9f68bda keeps the pure functions of the top's testbench out of line
 in Verilator, which shortens its compilation and changes no run's output
-(``runs/verification.rst``). The bench is an input of the bench, coverage,
+(*Testbench coverage and mutants*). The bench is an input of the bench, coverage,
 mutant and gate-level checks, so both ``--release`` runs were repeated at
 commit 1aa4415 on the stage-by-stage build, side by side on four and eight
 cores. Both pass with the figures above, in 22 and 27 minutes:
@@ -290,7 +291,22 @@ with three threads:
 The shift power at TT is 22.4 mW in all (top 2.99 mW, tiles 2.41 to 2.46
 mW). The top holds 16,822 cells and 2,705 taps, so the block has 207,783
 placed cells with taps. The chain map, the IR maps and the layout pictures
-in the repository come from this top.
+in the repository come from this top. Sign-off's setup figure is 0 because
+scan lockup latches that borrow time read exactly zero, and the flow's final
+report gives +9.5 ps at the worst flop (*navan_hash clock tree, routing and
+ECO*, section Flow on the sign-off views).
+
+Flat timing, from the logs of the ``flat_timing`` check above:
+
+============= ================ ================
+Mode          Setup at SS      Hold at FF
+============= ================ ================
+func          0.0 ps           +8.1 ps
+shift         +782 ps          +8.1 ps
+capture       +782 ps          +2.2 ps
+============= ================ ================
+
+Setup in func reads 0.0 at the lockup latches, as in sign-off.
 
 Two margins are thin. The phases lie 2.005 ns apart at their closest,
 against 2.049 ns on the earlier top. The check's slow-corner log gives the

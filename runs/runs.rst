@@ -28,11 +28,11 @@ Level        Commit   Stage reached   WNS     TNS     Hold   Overflow DRC   Cell
 hash_tile    fa4e423  synthesis       \-      \-      \-     \-       \-    3,876 um2    first_synthesis.rst
 hash_tile    fa4e423  placement       -71.3   -5,742  +9.8   \-       \-    4,273 um2    hash_tile_place.rst
 hash_tile    46d2de7  placement       +0.7    0       +10.1  \-       \-    3,259 um2    hash_tile_place.rst
-navan_hash   e891459  placement       0.0     0       +15.5  0        \-    2,207 um2    navan_hash_place.rst
+navan_hash   e891459  placement       0.0     0       \-     0        \-    \-           navan_hash_place.rst
 hash_tile    124d4d1  clock tree      +1.7    0       +8.3   \-       \-    3,506 um2    hash_tile_route.rst
 hash_tile    124d4d1  global route    -2.2    -8      +3.3   0        \-    3,512 um2    hash_tile_route.rst
 hash_tile    124d4d1  detailed route  -1.2    -1      +1.4   \-       0     3,512 um2    hash_tile_route.rst
-hash_tile    124d4d1  ECO, final      +0.6    0       +9.2   \-       0     3,518 um2    hash_tile_route.rst
+hash_tile    33dc58a  ECO, final      +0.6    0       +9.2   \-       0     3,518 um2    hash_tile_route.rst
 hash_tile    cd80c61  global route    +5.8    0       +4.6   0        \-    3,511 um2    hash_tile_route.rst
 hash_tile    cd80c61  detailed route  -1.7    -2      +5.5   \-       0     3,511 um2    hash_tile_route.rst
 hash_tile    cd80c61  ECO, final      -1.9    -2      +9.8   \-       0     3,514 um2    hash_tile_route.rst
@@ -50,12 +50,14 @@ navan_hash   1d98748  detailed route  -12.8   \-      -18.4  \-       0     2,65
 navan_hash   1d98748  ECO             \-      \-      \-     \-       \-    \-           navan_hash_route.rst, aborted
 navan_hash   40f9300  ECO             \-      \-      \-     \-       \-    \-           navan_hash_route.rst, aborted again
 navan_hash   ebdf005  ECO, final      -11.9   -12     +1.2   \-       0     2,700 um2    navan_hash_route.rst, new tile views
-navan_hash   704bce0  ECO, final      -2.2    -3      +1.8   \-       0     2,706 um2    navan_hash_route.rst, ECO margins
+navan_hash   704bce0  ECO, final      -2.2    -3      +1.8   \-       0     \-           navan_hash_route.rst, ECO margins
 navan_hash   704bce0  global route    -9.9    -10     +4.4   0        \-    2,545 um2    navan_hash_route.rst, corrected tile views
 navan_hash   704bce0  detailed route  -44.9   -176    -12.1  \-       0     2,545 um2    navan_hash_route.rst, corrected tile views
 navan_hash   704bce0  ECO, final      -29.4   -109    +4.5   \-       0     2,564 um2    navan_hash_route.rst, corrected tile views
 navan_hash   1d85ca7  global route    -3.1    -3      -1.9   0        \-    2,536 um2    navan_hash_route.rst, views tabled by slew
 navan_hash   1d85ca7  detailed route  -33.2   -385    -9.5   \-       0     2,536 um2    navan_hash_route.rst, views tabled by slew
+navan_hash   \-       ECO route       \-      \-      \-     \-       0     \-           navan_hash_route.rst, incremental ECO route
+navan_hash   1d85ca7  ECO route       \-      \-      \-     \-       \-    \-           navan_hash_route.rst, stopped (DRT-0206)
 navan_hash   1d85ca7  first ECO round -94.0   -1,378  +1.2   \-       0     \-           navan_hash_route.rst, views tabled by slew
 navan_hash   1d85ca7  ECO, final      -55.9   -282    +3.0   \-       0     2,577 um2    navan_hash_route.rst, second ECO round
 navan_hash   \-       first ECO round \-      \-      \-     \-       \-    \-           navan_hash_route.rst, nets left unrouted
@@ -67,11 +69,16 @@ navan_hash   \-       third round     \-      \-      \-     \-       \-    \-  
 navan_hash   6a3fd73  ECO, final      +10.2   0       +8.1   \-       0     2,604 um2    navan_hash_route.rst, third round
 hash_tile    603a78f  ECO, final      -1.9    -2      +9.8   \-       0     3,514 um2    release.rst, clean clone
 navan_hash   be01e32  ECO, final      +10.2   0       +8.1   \-       0     2,604 um2    release.rst, clean clone, as 6a3fd73
+hash_tile    a5126d8  sign-off        +1.1    0       +9.8   \-       0     3,514 um2    release.rst, release sign-off
+navan_hash   a5126d8  sign-off        +10.2   0       +8.1   \-       0     2,604 um2    release.rst, release sign-off
+hash_tile    1aa4415  sign-off        +1.1    0       +9.8   \-       0     3,514 um2    release.rst, new testbench
+navan_hash   1aa4415  sign-off        +10.2   0       +8.1   \-       0     2,604 um2    release.rst, new testbench
 navan_hash   063c9b7  sign-off        +10.2   0       +8.1   \-       0     2,604 um2    release.rst, tile's derated views
 navan_hash   90d7304  sign-off        +10.2   0       +4.4   \-       0     2,604 um2    release.rst, views tabled by clock slew
 navan_hash   b66b4db  sign-off        +10.2   0       +4.4   \-       0     2,604 um2    release.rst, measured output arcs
 hash_tile    cd4facb  final report    +1.1    0       +9.8   \-       0     3,514 um2    hash_tile_route.rst, one corner per session
 navan_hash   630ffdb  final report    +10.2   0       +4.4   \-       0     2,604 um2    navan_hash_route.rst, one corner per session
+navan_hash   \-       ECO route       \-      \-      \-     \-       0     \-           navan_hash_route.rst, incremental route probe
 navan_hash   4ca2899  global route    -27.7   -78     +5.6   0        \-    2,498 um2    navan_hash_route.rst, sign-off views
 navan_hash   4ca2899  detailed route  -39.6   -896    -23.1  \-       0     2,498 um2    navan_hash_route.rst, sign-off views
 navan_hash   4ca2899  ECO, final      -3.3    -3      +6.8   \-       0     2,583 um2    navan_hash_route.rst, sign-off views

@@ -167,7 +167,8 @@ final         chains         random 1 to 3  6 of 6  0        9 us      0.84 to 0
 ============= ============== ============== ======= ======== ========= ==============
 
 The other ten runs, from the same four starts, also pass on the final netlist
-with the changed bench (40 of 40), as they did with the old one.
+with the changed bench (40 of 40), as they did with the old one (the summary
+line is not kept).
 
 A planted fault in a copy of the RTL (``tests/cases/chain_output_off_phase.patch``)
 drives ``scan_out[0]`` from phase 1's scan enable. The bench then takes the
@@ -190,10 +191,12 @@ the same survivor, and the shift case takes the branch without chains:
            pass all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
            pass control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
 
-The eleven runs take 2.7 s together (``rtl_simulation_s``), and the test-mode
-run simulates 9 us. The gatesim check of ``signoff`` itself was not run for
-this change, the other ten runs were not repeated on the synthesized netlist,
-and coverage was not repeated.
+With the chain detection, the eleven runs take 2.7 s together
+(``rtl_simulation_s``), and the test-mode run simulates 9 us. The 4.9 s under
+Results is the earlier run of the shift case, before this change. The
+gatesim check of ``signoff`` itself was not run for this change, the other
+ten runs were not repeated on the synthesized netlist, and coverage was not
+repeated.
 
 The interface also gives the edge at which each phase's enable changes, and a
 tile's ``scan_en`` and ``clk`` ports would show it directly. ``signoff`` refuses
@@ -207,9 +210,10 @@ Results
 -------
 
 The first two columns of each level are the earlier passes. The third is the
-run with the shift case, on the RTL of commit 5c7cfd5, with the bench as this
-record describes it. Simulation is the ``rtl_simulation_s`` figure of
-``signoff``, which the earlier passes measured differently.
+run with the shift case, on the RTL of commit 5c7cfd5, with the bench as it
+stood before the chain detection of section RTL and netlist. Simulation is
+the ``rtl_simulation_s`` figure of ``signoff``, which the earlier passes
+measured differently.
 
 ========================= ========== ========== ========== =========== ========== ===========
 Figure                    Top before Top after  Top, shift Tile before Tile after Tile, shift
@@ -329,8 +333,9 @@ tile    ``cfg_read_s2`` loses its reset                                The top r
                                                                        edges
 ======= ============================================================== ============================================
 
-Both are now caught, as the next section describes, and no mutant survives at
-either level.
+Both are now caught, as the next section describes, and the mutant checks of
+both levels catch 30 of 30. A release counts only the top's testbench, where
+the tile still shows 29 of 30 (*Release run*, section Sign-off).
 
 No RTL fault was found, and the model was not changed.
 
@@ -439,9 +444,12 @@ Mutants, all (bar 26)        29 of 30    30 of 30    29 of 30     30 of 30
 Mutants, control (bar 14)    20 of 20    20 of 20    20 of 20     20 of 20
 ============================ =========== =========== ============ ============
 
-The gatesim check was not run for this change, so neither the changed top
-testbench nor the tile testbench has run on a netlist. The model and the golden
-vectors were not changed.
+The gatesim check was not run for this change, so at this commit neither the
+changed top testbench nor the tile testbench had run on a netlist. The top's
+testbench later passed gate simulation in both ``--release`` runs (*Release
+run*, section Repeated with the new testbench). A release does not run the
+tile's own testbench, so that one has still not run on a netlist. The model
+and the golden vectors were not changed.
 
 
 Not covered
@@ -507,4 +515,4 @@ The times of one level's checks overlap, because ``signoff`` runs them side
 by side. Both runs passed every check. In the second, 30 of 30 mutants were
 caught and lines and branches were 100% covered at each level, as in the
 CI runs before the change. The release runs of both levels were repeated
-with the new bench (see the release record).
+with the new bench (*Release run*, section Repeated with the new testbench).

@@ -14,32 +14,49 @@ results six cycles later, and has staggered-shift scan on four 100 MHz phases.
 The routed tile of commit cd80c61, as the release run rebuilt it, drawn
 by `flow/hash_tile/layout_image.py`.
 
-The design is described in [doc/plan.rst](doc/plan.rst), the ports and
-registers in [doc/interface.rst](doc/interface.rst), the design review
-in [doc/design_review.rst](doc/design_review.rst), and the hand-off views in
-[doc/integration.rst](doc/integration.rst). The runs are in
-[runs/runs.rst](runs/runs.rst). For the tester, the chain and phase map is
-[doc/chain_map.rst](doc/chain_map.rst), written by
-`flow/navan_hash/chain_map.py` from the final top. The IR maps of the
-functional and shift workloads at both levels are in `doc/ir`, written by
-the shift IR check (`scripts/check_shift_ir.py`, drawing with
-`scripts/ir_map.py`) when `make own-checks` runs. The pictures in `runs/`
-are written by the flow (`runs/runs.rst`).
+## Targets and results
+
+Figures come from the top of commit 28b68e4, its `--release` run on the
+tile's sign-off views and the project's checks on it, and from the tile of
+commit cd80c61 in the release run (*Release run*, sections Drop and cell
+counts and Top on the sign-off views), unless the last column names another
+run. The top's setup at its worst flop
+comes from its final report (*navan_hash clock tree, routing and ECO*,
+section Flow on the sign-off views).
+
+| Target (the specification's) | Measured | Run |
+|---|---|---|
+| 1.20 GHz (833 ps) at SS, 5% OCV, 25 ps uncertainty | tile +1.1 ps, top +9.5 ps at its worst flop. `signoff` passes setup in every mode and corner at both levels | signoff runs, top's final report |
+| Hold at FF, 8 ps uncertainty | tile +9.8 ps, top +2.2 ps in capture at a scan enable pin and +8.1 ps in func. `signoff` passes hold in every mode at both levels | signoff runs |
+| Setup and hold clean in func, shift and capture | yes at both levels, 45 of 45 items of `signoff`'s slack check at each. Flat timing has no failing endpoint in any mode and corner, worst hold +2.2 ps in capture at FF | signoff runs, project check `flat_timing` |
+| Latency at most 8 cycles, PHV aligned with results | 6 cycles | bench workload run |
+| Eight lookups a cycle | 8.000 | bench workload run |
+| Tile starting utilization 54% | 54.0% (core 109.566 x 55.080 um, outline 111.726 x 57.240 um), 58.2% final | tile floorplan (*navan-hash plan*, section Tile), project check `utilization` |
+| SLVT at most 25% of cells per level | 0% at both levels (no SLVT in the Vt list) | project check `slvt_share` |
+| Hold buffers under 8% of cell area per level | tile 1.74%, top 6.64% | project check `hold_buffers` |
+| Adjacent shift phases at least 2.0 ns apart at the flops | 2.005 ns, phases 1 to 2 at SS, timed flat | project check `phase_separation` |
+| At most 48 chains, balanced within 10% | 48 chains of 779 to 784 flops (0.6%), 48 lockup latches, 9 flops outside the chains | project check `chains` |
+| Shift simulation through every chain on every phase | 48 chains of 784 bits on the four phases, 37,632 bits checked | project check `scan_shift_sim` |
+| Static IR drop at most 3% per rail at 1.25x peak power | tile 0.204% VDD and 0.222% VSS against its 0.4% share, top 1.80% VDD and 1.64% VSS against its 2.0% share. The shift workload gives 0.50% VDD and 0.44% VSS at 1.25 times its 22.4 mW, both levels together | signoff ir, project check `shift_ir` |
+| No control output unknown after reset (four-state) | pass | project check `four_state` |
+| About 207,000 placed cells | 207,783 with taps, 188,256 in the eight tiles (8 x 23,532) and 19,527 at the top (16,822 and 2,705 taps) | signoff placed cells and the final layouts' taps |
 
 ## Status
 
-The block is signed off. `make signoff` on a fresh clone with an empty
-build folder gives SIGNOFF PASS with `signoff run --release` at both
-levels, and the project's checks pass on that pair (`runs/release.rst`).
-The RTL is frozen at commit 788a95c and has not changed since commit
-46d2de7. Later changes to it go through the ECO flow.
+Both levels pass `signoff run --release` (SIGNOFF PASS), and the project's
+checks pass on them. The RTL is frozen at commit 788a95c and has not
+changed since commit 46d2de7. Later changes to it go through the ECO flow.
 
-Since commit 28b68e4 every stage of the top's flow reads the tile's derated
-view at SS and early view at FF, as sign-off does, and the top was built
-again on them. The tile is that of the release run, whose flow has not
-changed since. The new top passes its `--release` run, and the project's
-checks pass on it and the tile (`runs/release.rst`, section Top on the
-sign-off views). Its figures below replace those of the earlier top.
+The release run, `make signoff` on a fresh clone with an empty build
+folder, gave SIGNOFF PASS at both levels on the earlier top, continued
+over three commits and finished as separate commands on the same stages
+(*Release run*). Since commit 4ca2899 every stage of the top's flow reads
+the tile's derated view at SS and early view at FF, as sign-off does. The
+top was then built again by `make` from an empty folder on the release
+run's tile, whose flow has not changed since, and its sign-off steps and
+the project's checks were run as separate commands (*Release run*, section
+Top on the sign-off views). A whole `make signoff` from a fresh clone has
+not been run on this top. Its figures replace those of the earlier top.
 
 | Run | Commit |
 |---|---|
@@ -58,38 +75,15 @@ Every stage of the release run gave the same output as the stage-by-stage
 build that passed sign-off first, which is the tile of commit cd80c61 and
 the top built by the flow of commit 6a3fd73. The top's databases match byte
 for byte. The tile's match as DEF, its SPEF and GDS files differ only in
-their dates, and its synthesized netlist only in its source paths. The top
-of commit 28b68e4 was built by `make` from an empty folder on that tile.
+their dates, and its synthesized netlist only in its source paths.
 
 The flow's third ECO round shortens hold cells on late input paths until
-none is left to shorten, which closed the last input path of the new top
-(`runs/navan_hash_route.rst`, section Flow on the sign-off views). The
-first two rounds keep the extraction and estimate only the nets they
-change, and they delay the clocks of late tiles and of late D2 flops,
-whose outputs have 400 ps to spare. Every round routes every net again.
-
-Figures below come from the top's `--release` run on the sign-off views and
-the project's checks on it (`runs/release.rst`, section Top on the sign-off
-views), and from the tile's release run, unless the table names another
-run. The top's setup at its worst flop comes from its final report
-(`runs/navan_hash_route.rst`, section Flow on the sign-off views).
-
-| Target (the specification's) | Measured | Run |
-|---|---|---|
-| 1.20 GHz (833 ps) at SS, 5% OCV, 25 ps uncertainty | tile +1.1 ps, top +9.5 ps at its worst flop. `signoff` passes setup in every mode and corner at both levels | signoff runs, top's final report |
-| Hold at FF, 8 ps uncertainty | tile +9.8 ps, top +2.2 ps in capture at a scan enable pin and +8.1 ps in func. `signoff` passes hold in every mode at both levels | signoff runs |
-| Setup and hold clean in func, shift and capture | yes at both levels, 45 of 45 items of `signoff`'s slack check at each. Flat timing has no failing endpoint in any mode and corner, worst hold +2 ps in capture at FF | signoff runs, project check `flat_timing` |
-| Latency at most 8 cycles, PHV aligned with results | 6 cycles | bench workload run |
-| Eight lookups a cycle | 8.000 | bench workload run |
-| Tile starting utilization 54% | 54.0% (core 109.566 x 55.080 um, outline 111.726 x 57.240 um), 58.2% final | tile floorplan (*navan-hash plan*, section Tile), project check `utilization` |
-| SLVT at most 25% of cells per level | 0% at both levels (no SLVT in the Vt list) | project check `slvt_share` |
-| Hold buffers under 8% of cell area per level | tile 1.74%, top 6.64% | project check `hold_buffers` |
-| Adjacent shift phases at least 2.0 ns apart at the flops | 2.005 ns, phases 1 to 2 at SS, timed flat | project check `phase_separation` |
-| At most 48 chains, balanced within 10% | 48 chains of 779 to 784 flops (0.6%), 48 lockup latches, 9 flops outside the chains | project check `chains` |
-| Shift simulation through every chain on every phase | 48 chains of 784 bits on the four phases, 37,632 bits checked | project check `scan_shift_sim` |
-| Static IR drop at most 3% per rail at 1.25x peak power | tile 0.204% VDD and 0.222% VSS against its 0.4% share, top 1.80% VDD and 1.64% VSS against its 2.0% share. The shift workload gives 0.50% VDD and 0.44% VSS at 1.25 times its 22.4 mW, both levels together | signoff ir, project check `shift_ir` (`runs/release.rst`, sections Drop and cell counts and Top on the sign-off views) |
-| No control output unknown after reset (four-state) | pass | project check `four_state` |
-| About 207,000 placed cells | 207,783 with taps, 188,256 in the eight tiles (8 x 23,532) and 19,527 at the top (16,822 and 2,705 taps) | signoff placed cells and the final layouts' taps (`runs/release.rst`, section Drop and cell counts) |
+none is left to shorten, which closed the last input path of the current
+top (*navan_hash clock tree, routing and ECO*, section Flow on the sign-off
+views). The first two rounds keep the extraction and estimate only the
+nets they change, and they delay the clocks of late tiles and of late D2
+flops, whose outputs have 400 ps to spare. Every round routes every net
+again.
 
 ## Open items
 
@@ -100,48 +94,63 @@ the flow and of the records, none of which fails a check.
   DRT-0206 on input port nets that the round did not touch (three of them,
   1 pin not visited, in the second round of commit 60453bd). Every round
   therefore routes every net again, which takes about 54 minutes a round on
-  twelve threads.
-  The cause in the router was not found. An incremental route of the final
-  top with one internal net's wires removed ended clean, without DRT-0206,
-  but it worked through the whole die twice and took 74 minutes on six
-  threads, so an incremental round would save a quarter of the route at
-  most.
-- On the earlier top, the third ECO round's last `repair_design` stopped
-  with RSZ-0074 on a net that the round had not changed (its global route reached 1 of 2 pins), so
-  that round only counts slew and load violations (none) and leaves them to
-  sign-off. Called before the round's edits, `repair_design` passes, and
-  the net's pins and guides stay as they were, so an edit elsewhere leaves
-  its incremental global route incomplete. The cause in the tool was not
+  twelve threads. The cause in the router was not found. On the earlier
+  top, an incremental route with one internal net's wires removed ended
+  clean without DRT-0206, but it worked through the whole die twice and
+  took 74 minutes on six threads, against 74 minutes on eight threads for
+  that top's route of every net, so an incremental round would save a
+  quarter of the route at most.
+- The third ECO round does not run `repair_design` after its edits. On the
+  earlier top it stopped there with RSZ-0074 on a net that the round had
+  not changed (its global route reached 1 of 2 pins), so the round only
+  counts slew and load violations and leaves them to sign-off. It counted
+  none on the current top, and sign-off finds none. Called before the
+  round's edits, `repair_design` passes. The cause in the tool was not
   found.
-- Two margins of the top on the sign-off views are thin. The shift
-  phases lie 2.005 ns apart at their closest, against the 2.0 ns target,
-  where the earlier top had 2.049 ns. Phase 1 arrives last at a D2 flop
-  whose clock the ECO delayed for func setup, and the phase clocks ride
-  that tree. Sign-off's worst hold is +2.2 ps in capture at FF, from a
-  scan-enable flop to a scan flop's SE pin on the same phase. Both pass,
-  and neither was worked on (`runs/release.rst`, section Top on the
-  sign-off views).
+- Two margins of the current top are thin. The shift phases lie 2.005 ns
+  apart at their closest, against the 2.0 ns target, where the earlier top
+  had 2.049 ns. Phase 1 arrives last at a D2 flop whose clock the ECO
+  delayed for func setup, and the phase clocks ride that tree. The ECO's
+  clock delays on D2 flops are not limited by the phase separation.
+  Sign-off's worst hold is +2.2 ps in capture at FF, from a scan-enable flop
+  to a scan flop's SE pin on the same phase. Both pass, and neither was
+  worked on (*Release run*, section Top on the sign-off views).
 - The flow's stage reports at both levels time the slow and fast corners
   in one session, since the same sessions repair timing. The port budgets
   there count from the register nearest the mean clock arrival at both
   corners, which can differ from sign-off's by a few ps, and the shift
-  phases' latencies mix the two corners (677.5 ps at SS for `test_phase0`
-  at the top's flops, where the slow corner alone gives 730.9 ps). The final
-  reports of both levels time each corner alone, the top's on the tile
-  views that sign-off reads, and they agree with sign-off
-  (`runs/hash_tile_route.rst`, and `runs/navan_hash_route.rst`, section
-  Final report one corner per session).
+  phases' latencies mix the two corners. On the current top the final
+  stage's report gives 677.5 ps at SS for `test_phase0` at the top's
+  flops, where the slow corner alone gives 730.9 ps. The final reports of
+  both levels time each corner alone, the top's on the tile views that
+  sign-off reads, and they agree with sign-off (*hash_tile clock tree,
+  routing and ECO*, and *navan_hash clock tree, routing and ECO*, sections
+  Final report one corner per session and Flow on the sign-off views).
 - One of the tile's 30 mutants (the reset of the tile's read strobe in S2)
   is caught only by the tile's own testbench. CI runs that bench too and
   catches 30 of 30 at each level. A release counts only the top's
   testbench, where the tile's figure is 29 of 30 (96.7% against the limit
   of 85%). The top cannot reach this mutant, because it resets the tile's
-  read strobe together with the tile (`runs/verification.rst`).
+  read strobe together with the tile (*Testbench coverage and mutants*).
+
+## Documents
+
+The design is described in the [navan-hash plan](doc/plan.rst), the ports
+and registers in the [navan-hash interface](doc/interface.rst), the design
+review in the [navan-hash design review](doc/design_review.rst), and the
+hand-off views in the [navan-hash integration notes](doc/integration.rst).
+The runs are listed in [Runs](runs/runs.rst). For the tester, the chain and
+phase map is the [navan-hash scan chain and phase map](doc/chain_map.rst),
+written by `flow/navan_hash/chain_map.py` from the final top. The IR maps
+of the functional and shift workloads at both levels are in `doc/ir`,
+written by the shift IR check (`scripts/check_shift_ir.py`, drawing with
+`scripts/ir_map.py`) when `make own-checks` runs. The layout pictures and
+congestion maps in `runs/` are written by the flow.
 
 ## Using the repository
 
-Tools: the `signoff` command installed on the machine, which is the
-project's sign-off, and only its SIGNOFF PASS counts as signed off. The
+The project needs the `signoff` command installed on the machine, which is
+the project's sign-off, and only its SIGNOFF PASS counts as signed off. The
 flow needs OpenROAD and OpenSTA, Yosys with `read_slang`,
 OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Verilator 5,
 Icarus Verilog, KLayout and Python 3.11.
@@ -153,15 +162,15 @@ Icarus Verilog, KLayout and Python 3.11.
 | `make signoff` | Everything `make` builds, `signoff run --release` on both levels, and the project's checks (`SIGNOFF_RELEASE=` drops the flag for a working run) |
 | `make test-own-checks` | Each project check on its bad input in tests/cases, which must fail |
 | `make hash_tile-place`, `make navan_hash-place` | One level through placement |
-| `make hash_tile-views`, `make navan_hash-views` | A level's hand-off views (doc/integration.rst) |
+| `make hash_tile-views`, `make navan_hash-views` | A level's hand-off views (*navan-hash integration notes*) |
 | `scripts/four_state.sh` | Four-state reset simulation in Icarus |
 
 `build/` holds every result. Each stage is redone when the content of its
 inputs changes, so a fresh checkout rebuilds only what changed. The tile
 runs on eight threads and the top on twelve. The tile's flow took about 2
 hours 10 minutes from a clean build, 77 minutes of it in detailed routing
-and 43 in the ECO's route (`runs/hash_tile_route.rst`, section Finer M5
-grid). The top's took 3 hours 52 minutes on the tile's views, with 10
-minutes to global route, 54 in detailed routing and 54 in the route of
-each of the three ECO rounds (`runs/navan_hash_route.rst`, section Flow on
-the sign-off views).
+and 43 in the ECO's route (*hash_tile clock tree, routing and ECO*, section
+Finer M5 grid). The top's took 3 hours 52 minutes on the tile's views, with
+54 minutes in detailed routing and 54 in the route of each ECO round
+(*navan_hash clock tree, routing and ECO*, section Flow on the sign-off
+views).

@@ -100,7 +100,7 @@ Faults in the first plan
        and uncertainty. Returning tile 0's read data to S6 in one cycle took
        about 847 ps.
      - moderate
-     - The decode moves ahead of S1, where the input cycle has about 190 ps to
+     - The decode moves ahead of S1, where the input cycle has about 170 ps to
        spare. Read data gets two cycles to S6 through a column register in the
        spine.
      - Placed timing at SS of the broadcast, decode and read-return paths on

@@ -125,7 +125,7 @@ only in the name of the tile's folder in its header line.
 The same two ``--release`` runs were also made on the stage-by-stage build,
 with four cores each, before the release build was finished. They gave
 SIGNOFF PASS with the same figures (tile 27 passed, top 30 passed, in 54 and
-83 minutes).
+83 minutes). Their summary lines are not kept.
 
 Repeated with the new testbench
 -------------------------------
@@ -186,7 +186,8 @@ early view at FF (*Hand-off timing models*, section Tile views). The tile's
 layout and its first views did not change, so only the top's ``--release``
 run was repeated, on the stage-by-stage build, on seven cores with seven
 threads. The first repeat, at commit 063c9b7 on views that took the tile's
-``clk`` as a sharp edge, passed in 29 minutes with the figures above. The
+``clk`` as a sharp edge, passed in 29 minutes with the figures above (its
+summary lines are not kept). The
 second, on the views tabled by the slew at ``clk`` as well, passes in 28
 minutes, and its worst hold at FF moves into a tile:
 
@@ -249,7 +250,9 @@ on twelve threads. Its first two ECO rounds ran with the flow of commit
 4ca2899 and the third round and final stage with that of commit 28b68e4,
 which changed only the third round's script. The steps of the
 ``signoff`` target were then run as separate commands from a clone, as
-before. The tile's ``--release`` run gives the same figures as above. The
+before. The tile's ``--release`` run gives the same figures as above, and
+its ``report.json`` reads ``setup_slack_ns`` 0.001133 and ``hold_slack_ns``
+0.009752. The
 top's run went after a working run with ``--record``, which wrote its new
 figures into ``runs/signoff.csv``:
 

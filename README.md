@@ -90,6 +90,11 @@ again.
 Nothing stands in `signoff/pending`. The items below are known limits of
 the flow and of the records, none of which fails a check.
 
+- The release run has not been repeated on the current top. Its top was
+  built by `make` from an empty folder on the release run's tile, and its
+  sign-off steps and the project's checks ran as separate commands, so no
+  single `make signoff` from a fresh clone covers this flow yet.
+
 - The ECO's incremental route of only the touched nets stops with
   DRT-0206 on input port nets that the round did not touch (three of them,
   1 pin not visited, in the second round of commit 60453bd). Every round

@@ -320,6 +320,13 @@ input paths more time at the slow corner in func. The phase clocks ride
 the functional tree, so that delay reaches phase 1 too. Phase 2 arrives
 first, at 647.2 ps, at the lockup latch ``scan_lockup_13``. On the earlier
 top the same kinds of cell gave 1,089.4 ps (another D2 flop) and 638.5 ps.
+A query of the final top in func at SS alone, on the final report's setup
+(``flow/navan_hash/final_report.tcl``), finds an ECO clock delay at 108 of
+the 512 D2 flops. Their setup slack at D starts at +9.5 ps
+(``phv_d2[101]`` of quarter 2, the top's worst flop), and
+``phv_d2[93]`` of quarter 1 has +31.7 ps. Since the ECO does not weigh the
+phase separation when it delays a D2 clock, a limit there would trade func
+setup of the D2 flops against the phase margin.
 
 The worst hold, +2.2 ps in capture at FF, runs from the phase 1 scan-enable
 flop to the SE pin of a read-return flop on phase 1. Its data path is an

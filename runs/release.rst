@@ -333,3 +333,34 @@ flop to the SE pin of a read-return flop on phase 1. Its data path is an
 inverter, the test-mode AND gate and one buffer, 66 ps in all, and the
 launch and capture clocks leave the clock mux through separate chains of
 delay buffers. Both margins pass, and neither was worked on.
+
+Release run on the current flow
+-------------------------------
+
+To cover the flow of commits 4ca2899 and 28b68e4 with one ``make signoff``
+from a fresh clone, the release run was started again on a clone of commit
+fe52004, whose flow and constraints are those of commit 28b68e4, with an
+empty build folder. The tile's part ended in 1 hour 55 minutes. Every
+database of the tile, from synthesis to the final layout, matches the build
+of the top on the sign-off views byte for byte. Its views match too, apart
+from the date line of each SPEF and the dates of the GDS library and cells,
+and its synthesized netlist differs only in its source paths. The top's
+databases from synthesis to global route also match byte for byte.
+
+The tile's ``signoff run --release`` ran beside the top's flow on three
+cores and passed in 21 minutes with the same figures:
+
+.. code-block:: text
+
+   signoff run signoff/hash_tile.toml --release -j 3 --out build/signoff/hash_tile_release
+   PASS  slack        45 of 45 items passed, 740 s
+   PASS  mutants      2 of 2 items passed, 1274 s
+           note: survivor 27 (all): rtl/tile_input.sv:23: u_config.rst_n stuck at 1 in 'if (!rst_n) begin', in the logic of u_input.cfg_read_s2
+   PASS  drc          3 of 3 items passed, 1280 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... power_mw=11.313 period_ns=0.833 setup_slack_ns=0.001133 hold_slack_ns=0.009752 timed_endpoints=29656 ...
+   SIGNOFF PASS hash_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+The top's detailed route, ECO rounds, sign-off and the project's checks of
+this run had not finished when this section was written, so the release run
+of the current top is still open.

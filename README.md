@@ -70,6 +70,7 @@ not been run on this top. Its figures replace those of the earlier top.
 | Earlier top's final report, one corner per session | 630ffdb |
 | Top built again with every stage on the sign-off views (first two ECO rounds) | 4ca2899 |
 | Third ECO round and final stage of that top, its `--release` run, the tile's `--release` run and the project's checks | 28b68e4 |
+| Release run on the current flow, tile and its `--release` run (top not finished) | fe52004 |
 
 Every stage of the release run gave the same output as the stage-by-stage
 build that passed sign-off first, which is the tile of commit cd80c61 and
@@ -90,10 +91,13 @@ again.
 Nothing stands in `signoff/pending`. The items below are known limits of
 the flow and of the records, none of which fails a check.
 
-- The release run has not been repeated on the current top. Its top was
+- The release run has not been completed on the current top. Its top was
   built by `make` from an empty folder on the release run's tile, and its
-  sign-off steps and the project's checks ran as separate commands, so no
-  single `make signoff` from a fresh clone covers this flow yet.
+  sign-off steps and the project's checks ran as separate commands. A
+  `make signoff` from a fresh clone of commit fe52004 rebuilt the tile byte
+  for byte, whose `--release` run passed again, and the top to global route
+  the same, but its top had not finished when this was written (*Release
+  run*, section Release run on the current flow).
 
 - The ECO's incremental route of only the touched nets stops with
   DRT-0206 on input port nets that the round did not touch (three of them,

@@ -180,13 +180,14 @@ Eight drive the tiles (tile t gets phase ``t mod 4``, which puts column c on
 ``test_phase<c>``, two tiles a phase) and four drive the top groups (group q
 gets phase q). Because each mux roots its own tree, the phases ride the
 functional trees in test. In func all twelve trees are balanced together for
-``core_clk``. Adjacent phases must be at least 2.0 ns apart at the flops, and
-the trees of neighbouring phases may therefore differ by up to 0.5 ns in
-insertion delay. The func balance does not hold them far inside that. On the
-built top the closest pair, phases 1 and 2, are 2.005 ns apart at SS, because
-phase 1 arrives last (1,142.7 ps) at a D2 flop whose clock the ECO
-delayed and phase 2 first (647.2 ps) at a lockup latch (*Release run*,
-section Top on the sign-off views). At tile level the clock port
+``core_clk``. Adjacent phases must be at least 2.0 ns apart at the flops, so
+the latest flop of one phase may arrive at most 0.5 ns after the earliest
+flop of the next. The balance for ``core_clk`` does not keep them far inside
+that limit, because the ECO delays the clocks of single flops for func setup.
+On the built top the closest pair, phases 1 and 2, are 2.005 ns apart at SS.
+Phase 1 arrives last (1,142.7 ps) at a D2 flop whose clock the ECO delayed,
+and phase 2 first (647.2 ps) at a lockup latch (*Release run*, section Top on
+the sign-off views). At tile level the clock port
 is ``clk``, named ``core_clk`` in the func SDC and ``test_phase`` (10 ns) in
 shift and capture.
 

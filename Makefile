@@ -67,6 +67,7 @@ CI_LOGS := build/ci
 ci:
 	mkdir -p $(CI_LOGS)
 	status=0; \
+	( cd model && $(PYTHON) -m unittest -v test_model ) > $(CI_LOGS)/model.log 2>&1 || status=1; \
 	signoff run signoff/navan_hash.toml --only $(CI_FUNCTION) -j 4 --out build/signoff/navan_hash.ci \
 		> $(CI_LOGS)/navan_hash.log 2>&1 & top=$$!; \
 	signoff run signoff/hash_tile.toml --only $(CI_FUNCTION) -j 4 --out build/signoff/hash_tile.ci \
@@ -78,5 +79,5 @@ ci:
 	wait $$top || status=1; \
 	wait $$tile || status=1; \
 	wait $$flow || status=1; \
-	cat $(CI_LOGS)/navan_hash.log $(CI_LOGS)/hash_tile.log $(CI_LOGS)/flow.log; \
+	cat $(CI_LOGS)/model.log $(CI_LOGS)/navan_hash.log $(CI_LOGS)/hash_tile.log $(CI_LOGS)/flow.log; \
 	exit $$status

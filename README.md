@@ -95,8 +95,9 @@ the flow and of the records, none of which fails a check.
   built by `make` from an empty folder on the release run's tile, and its
   sign-off steps and the project's checks ran as separate commands. A
   `make signoff` from a fresh clone of commit fe52004 rebuilt the tile byte
-  for byte, whose `--release` run passed again, and the top to global route
-  the same, but its top had not finished when this was written (*Release
+  for byte, whose `--release` run passed again, and the top the same
+  through its first ECO round, but its top had not finished when this was
+  written (*Release
   run*, section Release run on the current flow).
 
 - The ECO's incremental route of only the touched nets stops with

@@ -345,10 +345,10 @@ database of the tile, from synthesis to the final layout, matches the build
 of the top on the sign-off views byte for byte. Its views match too, apart
 from the date line of each SPEF and the dates of the GDS library and cells,
 and its synthesized netlist differs only in its source paths. The top's
-databases from synthesis to the first ECO round also match byte for byte,
-and so do the SPEF files of its detailed route and first round apart from
-their date lines. The top's detailed route and first round took 55 and 56
-minutes on twelve threads.
+databases from synthesis to the second ECO round also match byte for byte,
+and so do the SPEF files of its detailed route and both rounds apart from
+their date lines. The top's detailed route and first two rounds took 55, 56
+and 55 minutes on twelve threads.
 
 The tile's ``signoff run --release`` ran beside the top's flow on three
 cores and passed in 21 minutes with the same figures:
@@ -364,6 +364,6 @@ cores and passed in 21 minutes with the same figures:
    figures: ... power_mw=11.313 period_ns=0.833 setup_slack_ns=0.001133 hold_slack_ns=0.009752 timed_endpoints=29656 ...
    SIGNOFF PASS hash_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
-The top's second and third ECO rounds, its final stage, its sign-off and
+The top's third ECO round, its final stage, its sign-off and
 the project's checks of this run had not finished when this section was
 written, so the release run of the current top is still open.

@@ -85,5 +85,5 @@ navan_hash   4ca2899  ECO, final      -3.3    -3      +6.8   \-       0     2,58
 navan_hash   28b68e4  ECO, final      +9.5    0       +8.1   \-       0     2,582 um2    navan_hash_route.rst, sign-off views, third round repeated
 navan_hash   28b68e4  sign-off        +9.5    0       +2.2   \-       0     2,582 um2    release.rst, top on the sign-off views
 hash_tile    fe52004  sign-off        +1.1    0       +9.8   \-       0     3,514 um2    release.rst, release run on the current flow
-navan_hash   fe52004  first ECO round \-      \-      \-     \-       0     \-           release.rst, release run on the current flow
+navan_hash   fe52004  second round    \-      \-      \-     \-       0     \-           release.rst, release run on the current flow
 ============ ======== =============== ======= ======= ====== ======== ===== ============ ===========================

@@ -96,7 +96,7 @@ the flow and of the records, none of which fails a check.
   sign-off steps and the project's checks ran as separate commands. A
   `make signoff` from a fresh clone of commit fe52004 rebuilt the tile byte
   for byte, whose `--release` run passed again, and the top the same
-  through its first ECO round, but its top had not finished when this was
+  through its second ECO round, but its top had not finished when this was
   written (*Release
   run*, section Release run on the current flow).
 

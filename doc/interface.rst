@@ -127,12 +127,12 @@ Ports of ``navan_hash``
      - in
      - 48
      - phase of the chain
-     - Scan chain inputs
+     - Scan chain inputs, unused in the RTL (see Chains)
    * - ``scan_out``
      - out
      - 48
      - phase of the chain
-     - Scan chain outputs
+     - Scan chain outputs, 0 in the RTL (see Chains)
 
 
 Ports of ``hash_tile``
@@ -212,12 +212,12 @@ comes from a flop and is driven by a buffer beside its pin.
      - in
      - 6
      - ``clk``
-     - Scan chain inputs
+     - Scan chain inputs, unused in the RTL (see Chains)
    * - ``scan_out``
      - out
      - 6
      - ``clk``
-     - Scan chain outputs
+     - Scan chain outputs, 0 in the RTL (see Chains)
 
 The top raises at most one of ``phv_valid``, ``cfg_write`` and ``cfg_read`` in a
 cycle. The tile's behaviour with two of them high is not specified.
@@ -280,9 +280,8 @@ Tile   Column ``result_valid`` ``result_tag`` ``result_index``
 ====== ====== ================ ============== ==================
 
 ``result_index`` and ``result_tag`` carry no meaning while the tile's
-``result_valid`` bit is low. An idle slot still passes through the delay line,
-so while ``phv_out_valid`` is low ``phv_out_data`` holds the slot's
-``phv_in_data`` unchanged. The next stage must ignore it.
+``result_valid`` bit is low. An idle slot passes through the delay line
+unchanged. The next stage must ignore every slot with ``phv_out_valid`` low.
 
 
 Pipeline and latency
@@ -503,8 +502,12 @@ bits, the configuration flag and strobe pipeline and CONTROL. Data and the other
 configuration registers have no reset.
 
 Count ``core_clk`` rising edges after ``core_rst_n`` falls, the first edge after
-the fall being edge 1. The reset acts at edge 4, or at edge 5 when the fall is
-too close to edge 1 for the synchronizer. From that edge:
+the fall being edge 1. Edges are counted at the mean arrival of ``core_clk`` at
+the port registers, as for the functional ports. The reset acts at edge 4, or
+at edge 5 when the fall reaches the synchronizer too late for edge 1. The
+constraints let the path from ``core_rst_n`` to the synchronizer take up to one
+period (833 ps), so a fall anywhere in the cycle before edge 1 can give either
+edge. From that edge:
 
 * ``phv_out_valid``, ``phv_out_cfg`` and ``result_valid[7:0]`` are low, and
   they stay low until the first PHV accepted after the release leaves,
@@ -519,21 +522,21 @@ takes effect if its edge (n+2 or n+3, see Pipeline and latency) comes before the
 reset edge. A write whose edge is the reset edge itself may or may not take
 effect, and a later one does not. CONTROL is 0 after the reset in either case.
 
-``core_rst_n`` must stay low for at least four ``core_clk`` rising edges. After
-power-up the outputs are unknown until the reset acts.
+``core_rst_n`` must stay low for at least four ``core_clk`` rising edges. It
+has no minimum high time, and a fall acts as above even before the block has
+left an earlier reset. After power-up the outputs are unknown until the reset
+acts.
 
 Count ``core_clk`` rising edges after ``core_rst_n`` rises in the same way. The
-block leaves reset at edge 4 or 5. A PHV sampled at edges 1 to 3 is dropped like
-any other PHV sampled in reset. The sender must keep ``phv_in_valid`` and
-``phv_in_cfg`` low at edge 4, whose PHV may or may not be accepted, and may
-present a PHV to be sampled at edge 5 or any later edge.
+block leaves reset at edge 4 or 5, and either can follow a rise anywhere in the
+cycle, as for the fall. A PHV sampled at edges 1 to 3 is dropped like any other
+PHV sampled in reset. The sender must keep ``phv_in_valid`` and ``phv_in_cfg``
+low at edge 4, whose PHV may or may not be accepted, and may present a PHV to be
+sampled at edge 5 or any later edge.
 
-A PHV sampled at an edge at which the block is in reset still passes the delay
-line. Its slot leaves with ``phv_out_valid`` and ``phv_out_cfg`` low, and with
-containers 1 to 31 exactly as they came in, since no read word is inserted into
-it. Container 0 of a configuration PHV sampled in reset carries no meaning,
-because the decode may already have rewritten it. Container 0 of any other PHV
-leaves unchanged.
+A dropped PHV still passes the delay line and leaves with ``phv_out_valid``
+and ``phv_out_cfg`` low. Containers 0 to 2 of a dropped configuration PHV carry
+no meaning, and every other container leaves unchanged.
 
 ``core_rst_n`` does not touch the phase generator or the scan-enable flops, and
 ``test_clk`` may run or be stopped while it acts.
@@ -556,8 +559,12 @@ effect. The tile samples its inputs normally from the first edge at which
 ``test_clk`` and then resets the phase generator's two-flop Johnson counter
 synchronously. With ``test_clk`` running, counting ``test_clk`` rising edges
 after the fall from edge 1, the counter is held in reset from edge 3, or from
-edge 4 when the fall is too close to edge 1. While it is held, ``test_phase0``
-and ``test_phase1`` are low and ``test_phase2`` and ``test_phase3`` are high.
+edge 4 when the fall reaches the synchronizer too late for edge 1. These edges
+are counted at the arrival of ``test_clk`` at the synchronizer. The constraints
+let the path from ``test_rst_n`` to the synchronizer take up to one
+``test_clk`` period (2.5 ns), so a fall anywhere in the cycle before edge 1 can
+give either edge. While the counter is held, ``test_phase0`` and
+``test_phase1`` are low and ``test_phase2`` and ``test_phase3`` are high.
 ``test_rst_n`` must stay low for at least four ``test_clk`` rising edges with
 ``test_clk`` running. The release follows the tester's protocol under Test
 interface.
@@ -569,9 +576,12 @@ test reset and the tester loads the chains afterwards.
 One reset alone
 ~~~~~~~~~~~~~~~
 
-``core_rst_n`` alone acts as described above and leaves the test logic as it
-is. ``test_rst_n`` alone resets the phase generator and touches nothing else.
-In func (``test_mode`` low) it changes nothing at any port, and PHVs in flight
+In func ``core_rst_n`` alone acts as described above and leaves the test logic
+as it is. In capture it passes the same synchronizer on ``test_phase0`` and
+resets the same flops at the edges of their phases. In shift it has no effect.
+
+``test_rst_n`` alone resets the phase generator and touches nothing else. In
+func (``test_mode`` low) it changes nothing at any port, and PHVs in flight
 and configuration are unaffected. In shift and capture it stops the phase
 edges, so the scan flops hold their state while it acts. With both resets
 applied together, each acts as it would alone.
@@ -698,6 +708,9 @@ edge 7+p, and its flops first work under a known enable at edge 11+p.
 
 Chains
 ~~~~~~
+
+The RTL has no chains. Its ``scan_out`` is 0 and ``scan_in`` is unused until
+scan insertion, so this section describes the netlist.
 
 Every flop of the block is a scan flop except nine test-control flops: the two
 ``test_rst_n`` synchronizer flops, the two Johnson counter flops and the five

@@ -59,8 +59,8 @@ all: $(LEVELS)
 # flow run side by side, each into its own log, and the logs are printed in
 # that order once all three have ended. The flow runs from a clean build
 # folder, and every step runs even after another failed, so that one run
-# shows all. The top's netlist is checked on the provisional tile views,
-# because the real ones take the tile's whole flow.
+# shows all. The top is synthesized and placed on the provisional tile
+# views, because the real ones take the tile's whole flow.
 CI_FUNCTION := lock,design,bench,coverage,mutants
 CI_LOGS := build/ci
 

@@ -30,11 +30,11 @@ HASH_TILE_CHAINS ?= $(TILE)/reports/chains.tsv
 $(TILE)/reports/chains.tsv: $(TILE)/4_2_scan_chains.odb ;
 
 LEVELS += navan_hash
-CI_CHECKS += navan_hash-early-synth
+CI_CHECKS += navan_hash-early-synth navan_hash-check test-check-floorplan-top
 
 .PHONY: navan_hash navan_hash-synth navan_hash-floorplan navan_hash-pdn navan_hash-place navan_hash-cts
 .PHONY: navan_hash-route navan_hash-final navan_hash-views navan_hash-signoff
-.PHONY: navan_hash-early navan_hash-early-synth navan_hash-bumps clean-navan_hash
+.PHONY: navan_hash-early navan_hash-early-synth navan_hash-check test-check-floorplan-top navan_hash-bumps clean-navan_hash
 navan_hash: navan_hash-final navan_hash-views
 navan_hash-synth: $(TOP)/1_synth.odb
 navan_hash-floorplan: $(TOP)/2_floorplan.odb
@@ -237,6 +237,31 @@ navan_hash-early: $(TOP)/4_place.odb $(TOP_TILE_TIMING)
 
 navan_hash-early-synth: $(TOP)/1_synth.odb $(TOP_TILE_TIMING)
 	signoff run signoff/navan_hash.toml --early $(TOP)/1_synth.v -D tile=$(HASH_TILE_VIEWS) --out $(TOP)/signoff_early_synth
+
+# Floorplan and scan targets on the placed top. CI places it on the
+# provisional tile views.
+navan_hash-check: $(TOP)/4_place.odb $(HASH_TILE_CHAINS)
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --level navan_hash --settings $(TOP_SETTINGS) \
+		--tile-chains $(HASH_TILE_CHAINS) $(TOP)/4_place.odb
+
+# The check must fail on a layout and settings that miss the targets
+test-check-floorplan-top: $(TOP)/provisional/hash_tile.lef
+	@mkdir -p $(TOP)/reports
+	! $(OPENROAD_PYTHON) scripts/check_floorplan.py --level navan_hash --settings tests/cases/navan_hash_bad_settings.tcl \
+		--lef $(TOP)/provisional/hash_tile.lef --tile-chains tests/cases/navan_hash_tile_chains.tsv \
+		tests/cases/navan_hash_bad_floorplan.def > $(TOP)/reports/check_floorplan_bad.txt 2>&1
+	grep -q "^FAIL settings signal_layers" $(TOP)/reports/check_floorplan_bad.txt
+	grep -q "^FAIL settings channel" $(TOP)/reports/check_floorplan_bad.txt
+	grep -q "^FAIL macro orientation" $(TOP)/reports/check_floorplan_bad.txt
+	grep -q "^FAIL tile pins face the spine" $(TOP)/reports/check_floorplan_bad.txt
+	grep -q "^FAIL channels" $(TOP)/reports/check_floorplan_bad.txt
+	grep -q "^FAIL keep-out tiles" $(TOP)/reports/check_floorplan_bad.txt
+	grep -q "^FAIL pin sides" $(TOP)/reports/check_floorplan_bad.txt
+	grep -q "^FAIL pin layers" $(TOP)/reports/check_floorplan_bad.txt
+	grep -q "^FAIL supply layers" $(TOP)/reports/check_floorplan_bad.txt
+	grep -q "^FAIL flops outside scan" $(TOP)/reports/check_floorplan_bad.txt
+	grep -q "^FAIL chains" $(TOP)/reports/check_floorplan_bad.txt
+	@echo "check_floorplan.py fails on the top's case in tests/cases as it should"
 
 # The bumps as sign-off's power sources, written into signoff/navan_hash.toml
 navan_hash-bumps: $(TOP)/3_pdn.odb

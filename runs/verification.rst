@@ -516,3 +516,53 @@ by side. Both runs passed every check. In the second, 30 of 30 mutants were
 caught and lines and branches were 100% covered at each level, as in the
 CI runs before the change. The release runs of both levels were repeated
 with the new bench (*Release run*, section Repeated with the new testbench).
+
+
+Floorplan and scan check of the top
+-----------------------------------
+
+The floorplan and scan check (``scripts/check_floorplan.py``) had targets
+for the tile alone, so CI read nothing of the top. Turning the south row
+from MX to R0, which points the south tiles' pins away from the spine, or
+moving the result pins to the south edge, left ``make ci`` passing.
+
+The check now has a ``navan_hash`` level. It reads the top's settings and
+its placed database and holds them to the specification's floorplan and
+scan targets: eight tiles in two rows of four about the spine, the north
+row R0 and the south row MX with every tile pin on the edge at the spine,
+tiles of about 2:1, channels of at most 10 um, no row within the tile
+halo and no cell over a tile, each signal pin on its edge (PHV in west, PHV
+out east, results north, test and scan south) and on M1 to M7, a grid
+within M1 to M9 whose M8 and M9 straps reach every bump of the 50 um
+array, the nine test-control flops as the only flops without scan, and at
+most 48 chains, balanced within 10%, traced from each ``scan_in`` through
+top flops, lockup latches and the tile chains to its ``scan_out``. ``make
+ci`` places the top on the provisional tile views for it.
+
+On the top placed at commit d350191 all 31 checks pass:
+
+.. code-block:: text
+
+   PASS macro orientation: north row R0, south row MX, 0 off []
+   PASS channels: 8.208 to 8.208 um between neighbouring tiles against at most 10.0 um
+   PASS pin sides: PHV in west, PHV out east, results north, test south, 0 off []
+   PASS bump mesh: widest gap 11.740 um (VSS M8) against the 50.0 um bump pitch, straps of VDD M8, VDD M9, VSS M8, VSS M9
+   PASS chains: 48 chains against at most 48 []
+   PASS chain balance: lengths 779 to 784, 0.6% apart against 10%
+   PASS navan_hash: 0 checks failed
+
+On the bad layout and settings in tests/cases it fails 20 checks, and CI
+requires eleven of them by name. The two cases above were then built
+through the scan chain stage in a scratch copy. On that database the check
+failed macro orientation (tiles 4 to 7 at R0), tile pins facing the spine
+(2,364 pins), pin sides (232 result pins on the south edge) and pin
+spacing. Its cells were not yet legalized there, so keep-out tiles failed
+too, as it does on any top at that stage. The flow itself then stopped in
+placement with GRT-0080 on the moved pins. With the orientation change
+alone, the placement stage's global route had not converged after 13
+minutes and was stopped, so ``make ci`` was not run to its end on that
+case.
+
+``make ci`` from a clean clone of commit d350191 passed in 684 s on five
+cores, beside a release build on the other ten, and ``signoff`` gave 100%
+of mutants caught at each level.

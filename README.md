@@ -167,7 +167,7 @@ Icarus Verilog, KLayout and Python 3.11.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (run by `.ci/run`), about 8 minutes: the reference model's unit tests, `signoff run` lock, design, bench, coverage and mutants at both levels, side by side with the tile flow from a clean build through placement, then `signoff run --early` on the placed tile and on the top's netlist, and the floorplan and scan check with its failing case |
+| `make ci` | The test command (run by `.ci/run`), about 12 minutes: the reference model's unit tests, `signoff run` lock, design, bench, coverage and mutants at both levels, side by side with the tile flow from a clean build through placement, then `signoff run --early` on the placed tile and on the top's netlist, the top's flow through placement on the provisional tile views, and the floorplan and scan check on both placed levels, each with its failing case |
 | `make` | Both levels from RTL to GDS and the hand-off views of both, tile first |
 | `make signoff` | Everything `make` builds, `signoff run --release` on both levels, and the project's checks (`SIGNOFF_RELEASE=` drops the flag for a working run) |
 | `make test-own-checks` | Each project check on its bad input in tests/cases, which must fail |

@@ -55,6 +55,9 @@ TARGETS = {
         "chains": 48,
         "chain_spread": 0.10,
         "test_control_flops": 9,
+        # The phase generator with its test_rst_n synchronizer, and the
+        # scan enable flops
+        "control_flop_groups": {r"^u_phase_gen\.": 4, r"^u_scan_enable\.": 5},
         "slvt_share": 0.25,
     },
 }
@@ -561,9 +564,15 @@ def read_tile_chains(path):
 
 def check_top_scan(checks, block, target, tile_lengths):
     plain = [inst.getName() for inst in block.getInsts() if re.match(r"(DFF|ASYNC_DFF)", inst.getMaster().getName())]
-    checks.expect("flops outside scan", len(plain) == target["test_control_flops"],
-                  f"{len(plain)} flops without scan against the {target['test_control_flops']} test-control flops "
-                  f"{plain[:3]}")
+    groups = collections.Counter(next((pattern for pattern in target["control_flop_groups"] if re.search(pattern, name)),
+                                      None) for name in plain)
+    others = [name for name in plain if not any(re.search(pattern, name) for pattern in target["control_flop_groups"])]
+    expected = target["control_flop_groups"]
+    by_group = ", ".join(f"{groups[pattern]} of {count} at {pattern}" for pattern, count in expected.items())
+    checks.expect("flops outside scan", len(plain) == target["test_control_flops"] and not others and all(
+        groups[pattern] == count for pattern, count in expected.items()),
+        f"{len(plain)} flops without scan against the {target['test_control_flops']} test-control flops "
+        f"({by_group}), others {others[:3]}")
     if tile_lengths is None:
         print("INFO chains: not traced, no --tile-chains given")
         return

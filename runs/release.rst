@@ -364,6 +364,8 @@ cores and passed in 21 minutes with the same figures:
    figures: ... power_mw=11.313 period_ns=0.833 setup_slack_ns=0.001133 hold_slack_ns=0.009752 timed_endpoints=29656 ...
    SIGNOFF PASS hash_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
-The top's third ECO round, its final stage, its sign-off and
-the project's checks of this run had not finished when this section was
-written, so the release run of the current top is still open.
+The run went on through the top's third ECO round into its final stage.
+Its build folder and log were then lost before the rest was read, so the
+third round's database was not compared, the final stage, the top's
+sign-off and the project's checks of this run are not known, and the
+release run of the current top is still open.

@@ -96,9 +96,9 @@ the flow and of the records, none of which fails a check.
   sign-off steps and the project's checks ran as separate commands. A
   `make signoff` from a fresh clone of commit fe52004 rebuilt the tile byte
   for byte, whose `--release` run passed again, and the top the same
-  through its second ECO round, but its top had not finished when this was
-  written (*Release
-  run*, section Release run on the current flow).
+  through its second ECO round. Its build folder and log were lost after
+  the third round, before the top's sign-off was read (*Release run*,
+  section Release run on the current flow).
 
 - The ECO's incremental route of only the touched nets stops with
   DRT-0206 on input port nets that the round did not touch (three of them,

@@ -369,3 +369,23 @@ Its build folder and log were then lost before the rest was read, so the
 third round's database was not compared, the final stage, the top's
 sign-off and the project's checks of this run are not known, and the
 release run of the current top is still open.
+
+The release run was started again on a clone of commit 6f03034, which
+differs from fe52004 only in documents, the ``ci`` target and the model's
+tests, with an empty build folder. The tile's part took 2 hours 6 minutes,
+69 minutes of it in detailed routing. Its ``signoff run --release``, run
+beside the top's flow on three cores, passed in 32 minutes with the same
+figures as above:
+
+.. code-block:: text
+
+   figures: ... power_mw=11.313 period_ns=0.833 setup_slack_ns=0.001133 hold_slack_ns=0.009752 ...
+   SIGNOFF PASS hash_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+The top's global route gave -27.7 ps WNS, -78 ps TNS and +5.6 ps hold, and
+its detailed route -39.6 ps, -896 ps and -23.1 ps at 2,498 um2, as in the
+build of commit 4ca2899 in *Runs*. Its detailed route took 66 minutes and
+its first two ECO rounds 62 and 60 minutes on twelve threads. The run was
+stopped in the third round, so the top's final stage, its sign-off and the
+project's checks of this run were not reached, and no database of it was
+compared byte for byte, since the earlier builds were no longer at hand.

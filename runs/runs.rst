@@ -86,4 +86,6 @@ navan_hash   28b68e4  ECO, final      +9.5    0       +8.1   \-       0     2,58
 navan_hash   28b68e4  sign-off        +9.5    0       +2.2   \-       0     2,582 um2    release.rst, top on the sign-off views
 hash_tile    fe52004  sign-off        +1.1    0       +9.8   \-       0     3,514 um2    release.rst, release run on the current flow
 navan_hash   fe52004  second round    \-      \-      \-     \-       0     \-           release.rst, release run on the current flow
+hash_tile    6f03034  sign-off        +1.1    0       +9.8   \-       0     3,514 um2    release.rst, release run started again
+navan_hash   6f03034  second round    \-      \-      \-     \-       0     \-           release.rst, release run started again
 ============ ======== =============== ======= ======= ====== ======== ===== ============ ===========================

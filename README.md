@@ -71,6 +71,7 @@ not been run on this top. Its figures replace those of the earlier top.
 | Top built again with every stage on the sign-off views (first two ECO rounds) | 4ca2899 |
 | Third ECO round and final stage of that top, its `--release` run, the tile's `--release` run and the project's checks | 28b68e4 |
 | Release run on the current flow, tile and its `--release` run (top not finished) | fe52004 |
+| Release run started again, tile and its `--release` run, top stopped in its third ECO round | 6f03034 |
 
 Every stage of the release run gave the same output as the stage-by-stage
 build that passed sign-off first, which is the tile of commit cd80c61 and
@@ -97,8 +98,10 @@ the flow and of the records, none of which fails a check.
   `make signoff` from a fresh clone of commit fe52004 rebuilt the tile byte
   for byte, whose `--release` run passed again, and the top the same
   through its second ECO round. Its build folder and log were lost after
-  the third round, before the top's sign-off was read (*Release run*,
-  section Release run on the current flow).
+  the third round, before the top's sign-off was read. A second such run,
+  from commit 6f03034, repeated the tile and its passing `--release` run
+  and was stopped in the top's third ECO round (*Release run*, section
+  Release run on the current flow).
 
 - The ECO's incremental route of only the touched nets stops with
   DRT-0206 on input port nets that the round did not touch (three of them,
